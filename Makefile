@@ -23,9 +23,20 @@ function:
 
 early: flow-early
 
-# the whole sign-off on the finished layout
+# The whole sign-off on the finished layout, then the project's own checks on it and their
+# bad cases. Every part runs, and the target fails if any of them fails.
+FINAL_CHECKS := check-trunk check-slvt-share check-gated-power check-scan-flush check-four-state \
+    check-four-state-netlist
+FINAL_CHECKS_BAD := check-trunk-bad check-slvt-share-bad check-gated-power-bad check-scan-flush-bad \
+    check-four-state-bad-reset check-four-state-bad-model
+FINAL_DB := CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
+
 signoff: flow-finish
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/elmira_dsm
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/elmira_dsm || status=1; \
+	$(MAKE) -k $(FINAL_CHECKS) $(FINAL_DB) || status=1; \
+	$(MAKE) -k $(FINAL_CHECKS_BAD) $(FINAL_DB) || status=1; \
+	exit $$status
 
 views: flow-finish
 

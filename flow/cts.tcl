@@ -96,7 +96,7 @@ foreach {port mux} {clk_core u_clkmux_core clk_dfe u_clkmux_dfe pclk u_clkmux_ap
 
 # regional gates and their enable registers
 # Each gate goes to the centroid of its registers, and its enable register beside it, so the
-# enable is timed over a few microns against the gate's own early clock.
+# enable reaches the gate over a few microns and is timed against the gate's early clock.
 set core_clock [clock_net_of u_clkmux_core.u_mux Y]
 set dfe_clock [clock_net_of u_clkmux_dfe.u_mux Y]
 set gates {}
@@ -106,35 +106,35 @@ foreach inst [$block getInsts] {
     set gated [[$inst findITerm GCLK] getNet]
     lassign [sink_centroid $gated] x y
     set enable [enable_cells $inst]
-    set register [lindex $enable end]
     place_inst -name [$inst getName] -location [list $x $y] -status PLACED
     set offset 1.5
     foreach cell $enable {
         place_inst -name [$cell getName] -location [list [expr {$x + $offset}] $y] -status PLACED
         set offset [expr {$offset + 1.0}]
     }
-    lappend gates [list $region $inst $register $x $y $gated $enable]
+    lappend gates [list $region $inst $x $y $gated $enable]
 }
 
-# trunk taps: each gate with its enable register, and the ungated branch of the controller
+# trunk taps: one for each gate, one for each enable register and one for the ungated
+# control branch. An enable register gets a tap of its own beside it, which the branch
+# balance below delays to the regional latency, so the register is clocked with the others.
 set trunk_nets {}
 set tap_pins {}
+set taps {}
 foreach gate $gates {
-    lassign $gate region inst register x y gated
+    lassign $gate region inst x y gated enable
     set gate_clock [$inst findITerm CLK]
-    set register_clock [$register findITerm CLK]
-    if {$region eq "d"} {
-        trunk_buffer [[$inst findITerm CLK] getNet] [list $gate_clock] [list [expr {$x - 1.5}] $y] clock_tap_d
-        lappend tap_pins [trunk_buffer $core_clock [list $register_clock] [list [expr {$x + 3.0}] $y] clock_tap_d_enable]
-        lappend trunk_nets clock_tap_d clock_tap_d_enable
-    } else {
-        lappend tap_pins [trunk_buffer $core_clock [list $gate_clock $register_clock] [list [expr {$x - 1.5}] $y] clock_tap_$region]
-        lappend trunk_nets clock_tap_$region
+    set tap_input [trunk_buffer [$gate_clock getNet] [list $gate_clock] [list [expr {$x - 1.5}] $y] clock_tap_$region]
+    if {$region ne "d"} {
+        lappend tap_pins $tap_input
+        lappend taps [$tap_input getInst]
     }
+    set register_clock [[lindex $enable end] findITerm CLK]
+    set tap_input [trunk_buffer $core_clock [list $register_clock] [list [expr {$x + 3.0}] $y] clock_tap_${region}_enable]
+    lappend tap_pins $tap_input
+    lappend taps [$tap_input getInst]
+    lappend trunk_nets clock_tap_${region}_clock clock_tap_${region}_enable_clock
 }
-set taps [lmap name {clock_tap_d_enable clock_tap_i clock_tap_s0 clock_tap_s1 clock_tap_s2 clock_tap_o} {
-    $block findInst $name
-}]
 lassign [sink_centroid $core_clock] x y
 lappend tap_pins [trunk_buffer $core_clock [loads_of $core_clock $taps] [list $x $y] clock_tap_control]
 
@@ -142,7 +142,7 @@ lappend tap_pins [trunk_buffer $core_clock [loads_of $core_clock $taps] [list $x
 set centre_pin [trunk_buffer $core_clock $tap_pins [list $trunk_x $centre_y] clock_trunk_centre]
 trunk_buffer $core_clock [list $centre_pin] [list [dict get $port_x clk_core] $entry_y] clock_trunk_entry
 trunk_buffer $dfe_clock [loads_of $dfe_clock] [list [dict get $port_x clk_dfe] $entry_y] clock_dfe_entry
-lappend trunk_nets clock_trunk_centre clock_trunk_entry clock_dfe_entry \
+lappend trunk_nets clock_trunk_centre_clock clock_trunk_entry_clock clock_dfe_entry_clock \
     [$core_clock getName] [$dfe_clock getName]
 utl::info FLW 70 "trunk: [llength $tap_pins] taps on clk_core, gate D on clk_dfe"
 
@@ -160,7 +160,7 @@ foreach net $trunk_nets {
 }
 detailed_placement
 foreach gate $gates {
-    foreach inst [concat [list [lindex $gate 1]] [lindex $gate 6]] {
+    foreach inst [concat [list [lindex $gate 1]] [lindex $gate 5]] {
         $inst setPlacementStatus FIRM
     }
 }
@@ -171,15 +171,21 @@ foreach inst [$block getInsts] {
 }
 
 # regional trees below the gates, the controller's ungated branch and pclk
-set tree_nets [list clock_tap_control [[clock_net_of u_clkmux_apb.u_mux Y] getName]]
+set tree_nets [list clock_tap_control_clock [[clock_net_of u_clkmux_apb.u_mux Y] getName]]
 foreach gate $gates {
-    lappend tree_nets [[lindex $gate 5] getName]
+    lappend tree_nets [[lindex $gate 4] getName]
 }
+# Clusters of 40 sinks within 80 um take one level off the regional trees: with the default
+# clusters the leaf buffers drove about 5 fF each and S2 had six levels below its gate.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
+    -balance_levels -repair_clock_nets
 
-# SRAMs join the leaf of their own gate's tree nearest their clock pin.
+# SRAMs hang on their own gate's tree at the level of the leaf buffers. Each gets a buffer of
+# its own, driven from the net ahead of the leaf that serves the flop nearest its clock pin:
+# hung on the leaf itself, the 25 fF clock pin made the SRAM the latest sink, 70 ps after the
+# other registers.
 proc clock_source {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -194,6 +200,7 @@ proc clock_source {net} {
     }
     return ""
 }
+set sram_index 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
     set gate [[$root getFirstOutput] getInst]
@@ -211,15 +218,28 @@ foreach entry $sram_clocks {
         if {[clock_source $leaf] eq [$gate getName]} {
             set best $leaf
             set best_distance $distance
+            set best_location [list $x $y]
         }
     }
-    $iterm connect $best
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set name clock_sram_$sram_index
+    set inst [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    lassign $best_location x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr sram_index
 }
 
 # branch balance
 # The tree builder balances each regional tree on its own. Every branch of the trunk whose
 # registers see the clock earlier than the latest branch gets delay buffers ahead of its tap,
-# so that all regions, the ungated branch and clk_dfe reach their registers together.
+# so that all regions, the enable registers, the ungated branch and clk_dfe reach their
+# registers together.
 set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
@@ -239,6 +259,12 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $sums] < 7} {
     utl::error FLW 73 "clock arrivals found for [dict keys $sums] only"
+}
+foreach gate $gates {
+    lassign $gate region inst x y gated enable
+    set times [clock_arrivals [sta::find_pin [[lindex $enable end] getName]/CLK]]
+    dict set sums E$region [list [dict get $times $corner_setup max]]
+    dict set branch_of E$region clock_tap_${region}_enable
 }
 set latest 0.0
 dict for {region values} $sums {

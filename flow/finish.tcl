@@ -1,7 +1,7 @@
 # Finish: parasitics, netlist, DEF, LEF abstract, GDS and the timing report
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_route
+open_stage 5_2_eco
 set_parasitic_model
 set ::clock_tree_built 1
 read_mode func
@@ -16,6 +16,7 @@ write_verilog $results_dir/6_final.v
 write_verilog -include_pwr_gnd $results_dir/6_final_pg.v
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results_dir/6_final.spef
 foreach corner $corner_names {
@@ -28,8 +29,6 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_electrical.rpt
-source $flow_dir/trunk_report.tcl
-write_trunk_report $reports_dir/trunk_final.rpt
 
 # GDS: KLayout merges the cell and SRAM layouts under the DEF. Its LEF paths must be
 # given from the DEF's folder, or the signal vias are lost with only a warning.

@@ -2,6 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 6
+ROUTE_THREADS ?= 12
 FLOW_RESULTS := $(FLOW_BUILD)/results
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
@@ -12,10 +13,11 @@ FLOW_COMMON := flow/setup.tcl flow/plan.tcl flow/common.tcl
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
 
 # $(call flow_stage,output,inputs,command): run the command unless the stored hash of the
-# inputs and the command matches and the output exists. The hash covers file contents, never dates.
+# inputs and the command matches and the output exists. The hash covers file contents, never
+# dates, and the command with the build folder left out, so results can move between folders.
 define flow_stage
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_HASHES)
-	@hash=$$( { cat $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	@hash=$$( { cat $(2); echo '$(subst $(FLOW_BUILD),BUILD,$(3))'; } | sha256sum | cut -c1-64); \
 	stored=$$(cat $(FLOW_HASHES)/$(notdir $(1)) 2>/dev/null); \
 	if [ -f $(1) ] && [ "$$hash" = "$$stored" ]; then \
 	    echo "$(notdir $(1)): inputs unchanged"; \
@@ -56,16 +58,16 @@ flow-global-route: flow-cts
 	$(call flow_stage,$(FLOW_RESULTS)/5_1_global_route.odb,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_route.tcl,$(FLOW_OPENROAD) flow/global_route.tcl)
 
 flow-route: flow-global-route
-	$(call flow_stage,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,$(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 
-flow-finish: flow-route
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/trunk_report.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
+flow-eco: flow-route
+	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
+
+flow-finish: flow-eco
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_2_eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_SS.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_FF.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_TT.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)
-
-flow-eco: flow-finish
-	$(call flow_stage,$(FLOW_RESULTS)/7_eco.odb,$(FLOW_RESULTS)/6_final.odb $(FLOW_COMMON) flow/eco.tcl,$(FLOW_OPENROAD) flow/eco.tcl)
 
 # CI: the flow through global placement, the floorplan check and the early sign-off run
 flow-ci: flow-place check-floorplan check-floorplan-bad flow-early

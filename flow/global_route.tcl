@@ -7,9 +7,9 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_mode func
 
-# The trunk's non-default rule comes off for the first global route and the repair, and goes
-# back on before the nets are routed again: incremental routing during repair stopped with
-# GRT-0228 (an edge usage of 65535) on a database whose trunk carried the rule.
+# The trunk's non-default rule comes off for global routing and the repair, and goes back on
+# for detailed routing: incremental routing during repair stopped with GRT-0228 (an edge usage
+# of 65535) on a database whose trunk carried the rule.
 set block [ord::get_db_block]
 set ruled_nets {}
 foreach net [$block getNets] {
@@ -25,15 +25,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 
-# repair on global-route parasitics
+# Repair on global-route parasitics. The nets that repair and legalization change are routed
+# again incrementally, so every guide still reaches its pins.
+# The repair may resize a fixed trunk cell or gate enable register, which legalization then
+# cannot move off a tap: they are released for it and fixed again.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin 5
 global_connect
-
-# The repair may resize a fixed trunk cell or gate enable register, which legalization then
-# cannot move off a tap: they are released for it and fixed again.
 set fixed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -46,13 +47,14 @@ foreach inst $fixed {
     $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
-global_route -congestion_iterations 100 -congestion_report_file $reports_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 save_stage 5_1_global_route

@@ -15,6 +15,7 @@ CHECKS_LIBERTY = $(foreach vt,LVT SLVT RVT,$(wildcard $(CHECKS_LIB)/asap7sc7p5t_
 .PHONY: check-slvt-share check-slvt-share-bad
 .PHONY: check-scan-flush check-scan-flush-bad
 .PHONY: check-gated-power check-gated-power-bad
+.PHONY: check-trunk check-trunk-bad
 
 checks: check-four-state check-four-state-netlist check-slvt-share check-scan-flush check-gated-power
 
@@ -99,3 +100,25 @@ check-gated-power-bad: $(CHECKS_TWO_STATE_MODELS)
 	fi
 	@grep '^FIGURE gated_power_pct' $(CHECKS_OUT)/gated_power_bad.log && \
 	    grep '^FAIL gated_power: gated power is' $(CHECKS_OUT)/gated_power_bad.log
+
+# Clock insertion and skew from the hand-off trunk report, one corner a session
+TRUNK_STAGE ?= 6_final
+TRUNK_RUN = FLOW_BUILD=$(FLOW_BUILD) FLOW_STAGE=$(TRUNK_STAGE) FLOW_THREADS=4 $(FLOW_OPENROAD) flow/trunk.tcl
+
+check-trunk:
+	@mkdir -p $(CHECKS_OUT)/trunk
+	@status=0; for corner in SS FF; do \
+	    FLOW_CORNER=$$corner $(TRUNK_RUN) > $(CHECKS_OUT)/trunk/$$corner.log 2>&1 || status=1; \
+	    grep -E '^(MISS|insertion and skew within)|ERROR' $(CHECKS_OUT)/trunk/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL trunk: clock targets missed or not measured"; exit 1; fi; \
+	echo "PASS trunk: insertion and skew within the targets at SS and FF"
+
+# The S2 tap made 200 ps slower, so that its region sees the clock late
+check-trunk-bad:
+	@mkdir -p $(CHECKS_OUT)/trunk
+	@if FLOW_CORNER=SS TRUNK_EDIT=tests/cases/trunk_tap_loaded.tcl TRUNK_REPORT=$(CHECKS_OUT)/trunk/bad.rpt \
+	    $(TRUNK_RUN) > $(CHECKS_OUT)/trunk/bad.log 2>&1; then \
+	    echo "the trunk report passed a tap made 200 ps slower"; exit 1; \
+	fi
+	@grep -E '^MISS clk_core (insertion|skew)' $(CHECKS_OUT)/trunk/bad.rpt
