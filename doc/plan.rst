@@ -330,7 +330,7 @@ above the planning estimate of 9,600 to 11,600 um2, because a slice also holds i
 buffer, packers, input-term pipeline and edge compare. At 53% over the whole core, keep-out
 included, the core side comes to 209.5 um. We round it to whole rows and M4 track groups of
 2.16 um: the core is 209.52 um square (52.5% at floorplan) inside a 2.16 um margin, and the die
-is 213.84 um square. This outline is fixed at RTL freeze.
+is 213.84 um square. This outline is fixed by the RTL freeze below.
 
 Keep-out. The transmit PLL's keep-out is centred on the south edge, a fifth of the width and a
 quarter of the height of the die (42.8 x 53.5 um, from x = 85.5 to 128.3 um). It holds no cells,
@@ -474,3 +474,14 @@ Sizes and margins
    * - Macro power
      - 6 x 4 + 2 x 2.5
      - 29 mW
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2a82cef, the RTL of runs 4 to 6. The first pass through clock tree,
+routing and sign-off called for no change to it. The outline is fixed with it: the die is
+213.84 um square (45,727.5 um2) and the core 209.52 um square (43,898.6 um2) inside a 2.16 um
+margin, with the keep-out, pin sides and macro places given under Floorplan.
+
+From here on an RTL change needs a reason from a report, a review finding or a failing test,
+and its commit message gives that reason.

@@ -17,7 +17,7 @@ proc read_extracted {} {
     }
 }
 
-# Pins and locations of every net, to find the nets that the repair changes.
+# Pins, cells and locations of every net, to find the nets that the repair changes.
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -25,7 +25,7 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -37,13 +37,30 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair
+# Cells that the repair leaves as they were are locked for legalization, so that only new and
+# resized cells move and few routed nets change.
 set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 3 -allow_setup_violations
+repair_timing -hold -hold_margin 3
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

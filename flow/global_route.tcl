@@ -25,15 +25,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 
-# Repair on global-route parasitics. The nets that repair and legalization change are routed
-# again incrementally, so every guide still reaches its pins.
+# Repair on global-route parasitics, which reroutes each net that it changes. Legalization
+# then runs inside an incremental route, so the nets that it moves are routed again too.
+# Hold is repaired after detailed routing, on extracted parasitics: here every pass of the
+# hold repair legalized the whole block and took about 20 minutes (784 endpoints, -102 ps).
 # The repair may resize a fixed trunk cell or gate enable register, which legalization then
 # cannot move off a tap: they are released for it and fixed again.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 5
 global_connect
 set fixed {}
 foreach inst [$block getInsts] {
@@ -42,12 +42,13 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 foreach inst $fixed {
     $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
