@@ -70,7 +70,9 @@ Serious findings
      - SLVT trunk buffers on double-width M6-M7, gate I fed straight up the west side of the
        keep-out, and the DFE capture and gearbox moved down toward the clock entry.
      - Trunk report from the first clock tree run. Result: missed in run 5, about 425 ps at SS
-       late; the gates see the clock at 156 to 211 ps against the 95 ps budgeted.
+       late; the gates see the clock at 156 to 211 ps against the 95 ps budgeted. Missed again
+       in run 6 at 440.5 ps after the tree, set by gate S2 at the far end of the trunk
+       (``runs/full_pass.rst``).
 
 Minor findings
 --------------
@@ -121,7 +123,8 @@ Minor findings
        cap allows.
      - LVT base Vt for the slices, loop budget about 730 ps, SLVT only where paths still fail.
      - Placed timing at SS and the SLVT share script. Result: run 4 places with WNS +12.7 ps
-       at SS in LVT, 0.04% SLVT; not yet judged after the clock tree.
+       at SS in LVT, 0.04% SLVT; run 6 has 0.62% SLVT (725 cells) after the tree and global-route
+       repair, at setup +1.4 ps on the global-route estimate.
    * - M8
      - Utilization over the core less the keep-out reads 2.6 points above the figure that
        sign-off counts over the whole core.
@@ -161,5 +164,7 @@ Second reading
      - The enable registers are clocked from balanced ungated branches placed next to their
        gates, and each enable is timed against its gate's early clock.
      - Trunk report (skew per domain including the enable registers) and sign-off gating
-       checks. Result: not yet fixed in the layout. Run 5 clocks the enable registers from the
-       trunk taps at 154 to 245 ps against about 310 to 425 ps for the other registers.
+       checks. Result: run 5 clocked the enable registers from the trunk taps at 154 to 245 ps
+       against about 310 to 425 ps for the other registers. Fixed in run 6: each enable register
+       has its own delayed tap beside its gate and sees the clock at 372 to 399 ps at SS, inside
+       the 357.8 to 440.5 ps of the other ``clk_core`` registers.

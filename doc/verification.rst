@@ -76,6 +76,11 @@ Project checks
      - A pattern shifted through each of the 16 chains of the stitched netlist, allowing for the
        inversion of ``SDFH``
      - two scan inputs swapped
+   * - ``check-trunk``
+     - Trunk report of the routed block at SS and at FF, one corner a session, with the extracted
+       parasitics: each gate's clock arrival, and insertion and skew of every ``clk_core`` and
+       ``clk_dfe`` register and SRAM clock pin against 350 ps and 80 ps
+     - ten buffers ahead of the S2 tap, which must read as more than 150 ps of skew
    * - ``check-floorplan``
      - Utilization, keep-out, pin edges, macro orientation, chains and routing layers of the
        placed database

@@ -70,6 +70,17 @@ record of each run that decided something follows the table.
      - 110,034
      - not recorded
 
+   * - 6 full-pass
+     - 2a82cef
+     - detailed route
+     - +1.4 at global route
+     - 0.0
+     - -46.4 at global route, not repaired
+     - 0
+     - 33,034 after iteration 0
+     - 110,034
+     - not recorded
+
 Records
 -------
 
@@ -78,3 +89,4 @@ Records
    synthesis_mapping
    gate_off_path
    clock_tree_and_route
+   full_pass
