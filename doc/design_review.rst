@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in it and saw only the
 requirements and the plan. Each finding below was shown with a concrete failing case. A second
-reading of the plan later added the cases C1 and C2. The last column gives the test or run that
-covers each finding and its result; "not run" means the covering test exists only as a plan.
+reading of the plan later added the cases C1 and C2, and run 6 added C3. The last column gives
+the test or run that covers each finding and its result; "not run" means the covering test
+exists only as a plan.
 
 Serious findings
 ----------------
@@ -168,3 +169,11 @@ Second reading
        against about 310 to 425 ps for the other registers. Fixed in run 6: each enable register
        has its own delayed tap beside its gate and sees the clock at 372 to 399 ps at SS, inside
        the 357.8 to 440.5 ps of the other ``clk_core`` registers.
+   * - C3
+     - The plan routes the trunk at double width, but no signal layer's width table holds twice
+       its default width (M6 and M7 allow 0.032 um, then 0.16 um). The rule of run 6 asked for
+       0.064 um, and detailed routing kept 91 violations after iteration 7, 84 of them
+       ``Rect Only``.
+     - Default width with double spacing below M6, and 0.16 um with double spacing on M6 and
+       M7.
+     - Detailed routing of the next run without markers on the trunk. Result: not run.

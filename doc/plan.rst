@@ -250,8 +250,10 @@ Each functional clock enters on the south edge beside the keep-out and passes a 
 selects ``scan_clk`` while ``test_mode`` is high. The ``clk_core`` trunk runs north along the
 west side of the keep-out to a trunk centre in the middle band and branches there to the six
 regional gates. Gate I is fed straight up the west side, because region I holds the farthest
-sinks. The trunk buffers are SLVT, placed by script and routed on M6-M7 at double width and
-spacing, about 0.35 ps/um.
+sinks. The trunk buffers are SLVT, placed by script and routed on M6-M7 with double spacing,
+budgeted at about 0.35 ps/um. The layers' width tables hold no double width (design-review case
+C3), so the trunk takes 0.16 um on M6-M7, five times the default, and the default width with
+double spacing where it drops to lower layers.
 
 .. list-table:: Regional gates
    :header-rows: 1

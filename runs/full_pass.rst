@@ -144,3 +144,23 @@ ps, the region I leaves above) legalized the whole block on every pass, and neit
 when it was stopped: the first after about 35 minutes and four passes, the second after about
 20 minutes and one. The third run leaves hold to the
 post-route ECO stage, which repairs on extracted parasitics with the unchanged cells locked.
+
+Detailed route
+--------------
+
+Detailed routing ran on 12 threads from the global-route database and converged much as run
+5 began, with iteration 0 at 35 minutes and 36.7 GB at its peak (43.2 GB later):
+
+.. code-block:: text
+
+   iteration        0       1      2     3     4     5    6    7
+   violations   33034    5347   4089   286   129   109   99   91
+   minutes         35      33     17    10     2     1    2   10
+
+The 91 left after iteration 7 are mostly ``Rect Only`` (66 on M5, 9 on M4, 6 on M2, 3 on M6).
+The trunk's non-default rule doubles each layer's width, to 0.036 um on M2 and M3, 0.048 um on
+M4 and M5 and 0.064 um on M6 and M7, and none of these is in the layers' width tables, which
+allow 0.018, 0.09 and up on M2 and M3, 0.024, 0.12 and up on M4 and M5, and 0.032, 0.16 and up
+on M6 and M7. Double width cannot be drawn on any signal layer of this kit. The next rule keeps
+the default width with double spacing below M6 and takes 0.16 um (five tracks' width) on M6 and
+M7, which the router must then be shown to draw clean.

@@ -77,7 +77,7 @@ record of each run that decided something follows the table.
      - 0.0
      - -46.4 at global route, not repaired
      - 0
-     - 33,034 after iteration 0
+     - 91 after iteration 7, still routing
      - 110,034
      - not recorded
 

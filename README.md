@@ -51,9 +51,12 @@ run.
 
 Open, and the design is not signed off:
 
-- Run 6 is in detailed routing. No routed database, GDS, SPEF or hand-off view exists yet, and
-  the whole sign-off run (`make signoff`) has not been made, so `signoff/pending` holds only
-  the items already known to fail.
+- Run 6 was still in detailed routing when these figures were written, with 91 violations
+  left after iteration 7, mostly `Rect Only` on M5. The trunk's non-default rule asks for
+  double widths that no signal layer's width table allows (`runs/full_pass.rst`). No routed
+  database, GDS, SPEF or hand-off view exists yet, the post-route ECO stage and the trunk
+  check on extracted parasitics have not run, and the whole sign-off run (`make signoff`) has
+  not been made, so `signoff/pending` holds only the items already known to fail.
 - The clock tree misses insertion (440.5 ps against 350 ps, set by gate S2 at the far end of the
   trunk) and skew (82.7 ps in `clk_core` from region I's long leaf wires, 228.6 ps in `clk_dfe`
   from its reset synchronizer on the entry buffer). A trial tree on the same placement met both
@@ -64,7 +67,8 @@ Open, and the design is not signed off:
   netlist passes `equiv` against synthesis and `gatesim` (all eleven bench runs from four
   starts on the synthesized and the placed netlist). The unmatched points follow registers
   that synthesis merged or removed. This is not yet reduced to a cause.
-- The scan flush has passed on a placement with the fixed scan stitch, not yet on a routed
+- The scan flush passes on run 6's netlist after global routing (16 chains, 15,328 flops,
+  longest chain 1,573, 1,536 bits checked, no mismatch), and has not yet run on a routed
   netlist.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
