@@ -16,9 +16,9 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 The design is not signed off. Figures come from the runs named in the last column;
 `runs/index.rst` has the table of runs and a record of each run that decided something. Run 6
-is the first full pass, at flow commit 760e023 and RTL 2a82cef. The picture shows the placed cells of run 4 by region (S0 red, S1 orange, S2 purple, I blue,
-D green, O cyan, control pink), the SRAMs in grey and the PLL keep-out in black; `make picture`
-draws it.
+is the first full pass, at flow commit 760e023 and RTL 2a82cef. The picture shows the placed
+cells of run 4 by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control pink),
+the SRAMs in grey and the PLL keep-out in black; `make picture` draws it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,6 +29,7 @@ draws it.
 | SLVT share | at most 28% of cells | 0.62% (725 of 117,483 cells) at global route | run 6, `make check-slvt-share` |
 | insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 440.5 and 402.1 ps at SS after the tree, missed | run 6, `build/flow/reports/trunk_cts.rpt` |
 | skew within each domain | at most 80 ps | 82.7 ps (`clk_core`) and 228.6 ps (`clk_dfe`) at SS after the tree, missed | run 6 |
+| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | not measured yet; needs the sign-off timing reports of a routed layout | |
 | gated standard-cell power | at most 15% of full load | 1.65% (1.18 of 71.6 mW) with the clock tree | run 6 at global route, `make check-gated-power` |
 | static IR drop | at most 3% per rail | not run yet | |
 | size | planned 50,000 placed instances | 110,034 synthesized, 117,483 after the tree and repair at 20 slices | run 6 |
