@@ -77,7 +77,7 @@ record of each run that decided something follows the table.
      - 0.0
      - -46.4 at global route, not repaired
      - 0
-     - 91 after iteration 7, still routing
+     - 91 after iterations 7 and 8, stopped in 9
      - 110,034
      - not recorded
 

@@ -52,12 +52,13 @@ run.
 
 Open, and the design is not signed off:
 
-- Run 6 was still in detailed routing when these figures were written, with 91 violations
-  left after iteration 7, mostly `Rect Only` on M5. The trunk's non-default rule asks for
-  double widths that no signal layer's width table allows (`runs/full_pass.rst`). No routed
-  database, GDS, SPEF or hand-off view exists yet, the post-route ECO stage and the trunk
-  check on extracted parasitics have not run, and the whole sign-off run (`make signoff`) has
-  not been made, so `signoff/pending` holds only the items already known to fail.
+- Run 6 was stopped in detailed routing, in iteration 9, with 91 violations left after
+  iterations 7 and 8 alike, mostly `Rect Only` on M5. The trunk's non-default rule asks for
+  double widths that no signal layer's width table allows (`runs/full_pass.rst`, case C3). No
+  routed database, GDS, SPEF or hand-off view exists yet, the post-route ECO stage and the
+  trunk check on extracted parasitics have not run, and the whole sign-off run
+  (`make signoff`) has not been made, so `signoff/pending` holds only the items already known
+  to fail.
 - The clock tree misses insertion (440.5 ps against 350 ps, set by gate S2 at the far end of the
   trunk) and skew (82.7 ps in `clk_core` from region I's long leaf wires, 228.6 ps in `clk_dfe`
   from its reset synchronizer on the entry buffer). A trial tree on the same placement met both
