@@ -159,7 +159,7 @@ Detailed routing ran on 12 threads from the global-route database and converged 
 
 The 91 left after iteration 7 are mostly ``Rect Only`` (66 on M5, 9 on M4, 6 on M2, 3 on M6),
 and iteration 8 left the same 91 by layer and kind, so the router was no longer mending them.
-The run was stopped in iteration 9 when the session ended, and left no routed database.
+The run was stopped in iteration 9 and left no routed database.
 The trunk's non-default rule doubles each layer's width, to 0.036 um on M2 and M3, 0.048 um on
 M4 and M5 and 0.064 um on M6 and M7, and none of these is in the layers' width tables, which
 allow 0.018, 0.09 and up on M2 and M3, 0.024, 0.12 and up on M4 and M5, and 0.032, 0.16 and up
