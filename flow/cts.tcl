@@ -146,12 +146,35 @@ lappend trunk_nets clock_trunk_centre_clock clock_trunk_entry_clock clock_dfe_en
     [$core_clock getName] [$dfe_clock getName]
 utl::info FLW 70 "trunk: [llength $tap_pins] taps on clk_core, gate D on clk_dfe"
 
-# The trunk routes with double width and double spacing.
+# The clk_dfe reset synchronizer hangs on the clk_dfe entry buffer, ahead of gate D. It gets a
+# tap of its own at its flops' centre, which the branch balance below delays like any branch:
+# on the entry buffer it was clocked 229 ps before the other clk_dfe registers.
+set dfe_entry_net [clock_net_of clock_dfe_entry Y]
+set sync_loads [loads_of $dfe_entry_net [list [$block findInst clock_tap_d]]]
+set sync_x 0.0
+set sync_y 0.0
+foreach iterm $sync_loads {
+    lassign [inst_location [$iterm getInst]] lx ly
+    set sync_x [expr {$sync_x + $lx / [llength $sync_loads]}]
+    set sync_y [expr {$sync_y + $ly / [llength $sync_loads]}]
+}
+trunk_buffer $dfe_entry_net $sync_loads [list $sync_x $sync_y] clock_tap_dfe_sync
+lappend trunk_nets clock_tap_dfe_sync_clock
+
+# The trunk routes with double spacing on every layer. Each layer's width table
+# (LEF58_WIDTHTABLE) allows the default width or 0.09/0.12/0.16 um and up, never twice the
+# default: double widths left shapes that broke the layers' rectangle-only rule in detailed
+# routing. M6 and M7 therefore take their next legal width, 0.16 um (five times the default);
+# M2 to M5 keep the default width.
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [[ord::get_db_tech] findLayer $name]
-    lappend widths $name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
+    set width [ord::dbu_to_microns [$layer getWidth]]
+    if {$name in {M6 M7}} {
+        set width 0.16
+    }
+    lappend widths $name $width
     lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -175,12 +198,11 @@ set tree_nets [list clock_tap_control_clock [[clock_net_of u_clkmux_apb.u_mux Y]
 foreach gate $gates {
     lappend tree_nets [[lindex $gate 4] getName]
 }
-# Clusters of 40 sinks within 80 um take one level off the regional trees: with the default
-# clusters the leaf buffers drove about 5 fF each and S2 had six levels below its gate.
+# All trees in one call (a second call in one session stops with CTS-0065), default clusters:
+# clusters of 40 sinks within 80 um left long leaf wires in region I (82.7 ps of skew).
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
-    -balance_levels -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # SRAMs hang on their own gate's tree at the level of the leaf buffers. Each gets a buffer of
 # its own, driven from the net ahead of the leaf that serves the flop nearest its clock pin:
@@ -266,6 +288,13 @@ foreach gate $gates {
     dict set sums E$region [list [dict get $times $corner_setup max]]
     dict set branch_of E$region clock_tap_${region}_enable
 }
+set sync_times {}
+foreach iterm $sync_loads {
+    set times [clock_arrivals [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    lappend sync_times [dict get $times $corner_setup max]
+}
+dict set sums F $sync_times
+dict set branch_of F clock_tap_dfe_sync
 set latest 0.0
 dict for {region values} $sums {
     dict set means $region [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
