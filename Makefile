@@ -31,9 +31,12 @@ FINAL_CHECKS_BAD := check-trunk-bad check-slvt-share-bad check-gated-power-bad c
     check-four-state-bad-reset check-four-state-bad-model
 FINAL_DB := CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/elmira_dsm || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/elmira_dsm || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) $(FINAL_DB) || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS_BAD) $(FINAL_DB) || status=1; \
 	exit $$status

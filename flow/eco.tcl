@@ -1,21 +1,28 @@
 # Post-route repair on extracted parasitics, then an incremental route of the touched nets
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_route
+# One mode a session: func repairs setup and hold, shift then repairs the scan paths' hold.
+set mode func
+set start 5_route
+set stage 5_2_eco
+if {[info exists ::env(ECO_MODE)]} {
+    set mode $::env(ECO_MODE)
+    set start $::env(ECO_START)
+    set stage $::env(ECO_STAGE)
+}
+open_stage $start
 set_dont_use $dont_use
 set ::clock_tree_built 1
-read_mode func
+read_mode $mode
 set block [ord::get_db_block]
 
-proc read_extracted {} {
-    global rcx_rules corner_names results_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $results_dir/5_2_eco_before.spef
-    foreach corner $corner_names {
-        read_spef -corner $corner $results_dir/5_2_eco_before.spef
-    }
+# The start's SPEF comes from flow/extract.tcl, run in a session of its own: extraction here
+# would drop the router's patches from the database that this stage saves.
+foreach corner $corner_names {
+    read_spef -corner $corner $results_dir/$start.spef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Pins, cells and locations of every net, to find the nets that the repair changes.
 proc net_signatures {} {
@@ -32,10 +39,6 @@ proc net_signatures {} {
     return $signatures
 }
 
-read_extracted
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # repair
 # Cells that the repair leaves as they were are locked for legalization, so that only new and
 # resized cells move and few routed nets change.
@@ -45,21 +48,44 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+
+# The trunk's non-default rule stays off during the incremental route, as at global route
+# (GRT-0228 otherwise), and goes back on for detailed routing.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_gate_cloning
+}
 repair_timing -hold -hold_margin 3
+# A fixed trunk cell or enable register that the repair resized is released for legalization.
 set locked {}
+set released {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    set status [$inst getPlacementStatus]
+    set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {!$same && $status eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    } elseif {$same && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+    $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 global_connect
@@ -77,13 +103,17 @@ dict for {name pins} [net_signatures] {
 }
 utl::info FLW 51 "$changed nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 if {$changed} {
-    detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
 
-save_stage 5_2_eco
+save_stage $stage

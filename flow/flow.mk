@@ -61,10 +61,11 @@ flow-route: flow-global-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 
 flow-eco: flow-route
-	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl,FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl && FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_2_eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl,FLOW_STAGE=5_2_eco $(FLOW_OPENROAD) flow/extract.tcl && ECO_MODE=shift ECO_START=5_2_eco ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
 
 flow-finish: flow-eco
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_2_eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_SS.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_FF.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_TT.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)

@@ -15,5 +15,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $results_dir/6_final.odb
 read_spef $results_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc $func_sdc
+# The view is written without the ports' driving cell, which write_timing_model would count
+# into every arc (about 25 ps); the top's own drivers take its place.
+set view_sdc $results_dir/${design}_${corner}_view.sdc
+set channel [open $view_sdc w]
+puts $channel [join [lsearch -all -inline -not -regexp [split [exec cat $func_sdc] \n] {^\s*set_driving_cell}] \n]
+close $channel
+read_sdc $view_sdc
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib

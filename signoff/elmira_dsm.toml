@@ -1,6 +1,9 @@
 include = "signoff/elmira_dsm.limits.toml"
 design = "design.json"
 
+# At 117,000 cells the logic proofs and the layout decks take several times the default time-outs.
+patience = 3
+
 # clk_dfe is clk_core divided by two in the same PLL, with its rising edges on clk_core's.
 related_clocks = [["clk_core", "clk_dfe"]]
 
