@@ -109,7 +109,7 @@ foreach entry $ruled_nets {
     $net setNonDefaultRule $rule
 }
 if {$changed} {
-    detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1
 }
 filler_placement $fill_cells
 global_connect
