@@ -11,6 +11,7 @@ if {[info exists ::env(ECO_MODE)]} {
     set stage $::env(ECO_STAGE)
 }
 open_stage $start
+set_parasitic_model
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_mode $mode
