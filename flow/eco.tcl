@@ -45,8 +45,10 @@ proc net_signatures {} {
 # resized cells move and few routed nets change.
 set before [net_signatures]
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 remove_fillers
 
@@ -91,26 +93,78 @@ foreach inst $released {
 check_placement -verbose
 global_connect
 
-# Wires of new nets and of nets whose pins changed or moved are routed again.
-set changed 0
+# Wires of new nets and of nets whose pins changed or moved are routed again, and so are the
+# nets of every cell within 3 um of a new, moved or resized cell. The router computes pin access
+# afresh beside such a cell, and with the old wires of its neighbours' nets in place it found
+# none for a neighbour's pin (DRT-1231).
+set reroute [dict create]
 dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    dict set reroute $name 1
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 3.0]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach other [dict get $rows $y] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {![dict exists $reroute [$net getName]]} {
+                    dict set reroute [$net getName] 1
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+set changed 0
+foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr changed
 }
-utl::info FLW 51 "$changed nets to route again"
+utl::info FLW 51 "$changed nets to route again, $neighbours of them beside changed cells"
 
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
 foreach entry $ruled_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
 }
-if {$changed} {
-    detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1
+# A pin that still has no access point has its own net's wires taken up too, and routing
+# starts again, three times at most.
+for {set attempt 1} {$changed && $attempt <= 4} {incr attempt} {
+    set log $reports_dir/${stage}_route_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1}} error]} {
+        break
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} [exec tail -50 $log] -> pin]} {
+        utl::error FLW 52 "detailed routing stopped: $error"
+    }
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 53 "no access point at $pin; its net is routed again"
 }
 filler_placement $fill_cells
 global_connect
