@@ -125,24 +125,33 @@ foreach inst [$block getInsts] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
                 if {![dict exists $reroute [$net getName]]} {
-                    dict set reroute [$net getName] 1
+                    dict set reroute [$net getName] 2
                     incr neighbours
                 }
             }
         }
     }
 }
-set changed 0
-foreach name [dict keys $reroute] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Changed nets lose their wires ahead of the incremental global route, which gives them new
+# guides. Neighbours' nets keep their guides and lose their wires after it: taken up before it,
+# 9,316 nets kept the incremental route busy for over 35 minutes, against a few for 1,796.
+proc take_up {reroute kind} {
+    set count 0
+    dict for {name value} $reroute {
+        if {$value != $kind} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
     }
-    incr changed
+    return $count
 }
-utl::info FLW 51 "$changed nets to route again, $neighbours of them beside changed cells"
-
+set changed [take_up $reroute 1]
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
+take_up $reroute 2
+utl::info FLW 51 "$changed changed nets and $neighbours nets beside changed cells to route again"
+set changed [dict size $reroute]
 foreach entry $ruled_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
