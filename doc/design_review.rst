@@ -73,7 +73,9 @@ Serious findings
      - Trunk report from the first clock tree run. Result: missed in run 5, about 425 ps at SS
        late; the gates see the clock at 156 to 211 ps against the 95 ps budgeted. Missed again
        in run 6 at 440.5 ps after the tree, set by gate S2 at the far end of the trunk
-       (``runs/full_pass.rst``).
+       (``runs/full_pass.rst``). Missed in run 7 after detailed routing: 452.2 ps for
+       ``clk_core`` and 454.0 ps for ``clk_dfe`` at SS, extracted, with gate S2 at 170.2 ps
+       (``runs/second_pass.rst``).
 
 Minor findings
 --------------
@@ -174,6 +176,10 @@ Second reading
        its default width (M6 and M7 allow 0.032 um, then 0.16 um). The rule of run 6 asked for
        0.064 um, and detailed routing kept 91 violations after iteration 7, 84 of them
        ``Rect Only``.
-     - Default width with double spacing below M6, and 0.16 um with double spacing on M6 and
-       M7.
-     - Detailed routing of the next run without markers on the trunk. Result: not run.
+     - Default width with double spacing on every layer. The first fix, 0.16 um on M6 and M7,
+       was tried in run 7.
+     - Detailed routing without markers on the trunk. Result: with 0.16 um on M6 and M7 run 7
+       had no ``Rect Only`` marker on M2 to M5 but kept 24 on M6 through iterations 1 and 2
+       (``runs/second_pass.rst``). With the default width everywhere no ``Rect Only`` marker
+       appeared, and ten iterations left two M2 spacing markers beside a row-end tap cell, off
+       the trunk.

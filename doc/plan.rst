@@ -252,8 +252,8 @@ west side of the keep-out to a trunk centre in the middle band and branches ther
 regional gates. Gate I is fed straight up the west side, because region I holds the farthest
 sinks. The trunk buffers are SLVT, placed by script and routed on M6-M7 with double spacing,
 budgeted at about 0.35 ps/um. The layers' width tables hold no double width (design-review case
-C3), so the trunk takes 0.16 um on M6-M7, five times the default, and the default width with
-double spacing where it drops to lower layers.
+C3), and the next legal width on M6-M7, 0.16 um, left rectangle-only markers that the router
+did not mend, so the trunk takes the default width with double spacing on every layer.
 
 .. list-table:: Regional gates
    :header-rows: 1

@@ -80,6 +80,16 @@ record of each run that decided something follows the table.
      - 91 after iterations 7 and 8, stopped in 9
      - 110,034
      - not recorded
+   * - 7 second-pass
+     - 2a82cef
+     - detailed route, ECO started
+     - +16.3 after detailed routing, flow's extraction
+     - 0.0
+     - -43.7 after detailed routing, flow's extraction
+     - 0
+     - 2 after ten iterations
+     - 110,034
+     - not recorded
 
 Records
 -------
@@ -90,3 +100,4 @@ Records
    gate_off_path
    clock_tree_and_route
    full_pass
+   second_pass

@@ -15,24 +15,26 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named in the last column;
-`runs/index.rst` has the table of runs and a record of each run that decided something. Run 6
-is the first full pass, at flow commit 760e023 and RTL 2a82cef. The picture shows the placed
-cells of run 4 by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control pink),
-the SRAMs in grey and the PLL keep-out in black; `make picture` draws it.
+`runs/index.rst` has the table of runs and a record of each run that decided something. Run 7
+is the second full pass, at RTL 2a82cef: run 6's placement, the clock tree of flow commit
+dee7d3a and the detailed route of 9f167b7. The picture shows the cells of run 7's routed database by
+region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control pink), the SRAMs in grey
+and the PLL keep-out in black; `make picture PICTURE_DB=build/flow/results/5_route.odb` draws
+it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 | bench `test=workload`, commit 150739f |
 | input-to-DAC latency | at most 740 cycles | 246 cycles in every run | bench, commit 150739f |
-| setup at SS with OCV | no negative slack | +1.4 ps at global route, before extraction | run 6 |
-| hold at SS and FF | no negative slack | -46.4 ps at global route, left to the post-route ECO stage | run 6 |
-| SLVT share | at most 28% of cells | 0.62% (725 of 117,483 cells) at global route | run 6, `make check-slvt-share` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 440.5 and 402.1 ps at SS after the tree, missed | run 6, `build/flow/reports/trunk_cts.rpt` |
-| skew within each domain | at most 80 ps | 82.7 ps (`clk_core`) and 228.6 ps (`clk_dfe`) at SS after the tree, missed | run 6 |
-| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | not measured yet; needs the sign-off timing reports of a routed layout | |
-| gated standard-cell power | at most 15% of full load | 1.65% (1.18 of 71.6 mW) with the clock tree | run 6 at global route, `make check-gated-power` |
-| static IR drop | at most 3% per rail | not run yet | |
-| size | planned 50,000 placed instances | 110,034 synthesized, 117,483 after the tree and repair at 20 slices | run 6 |
+| setup with OCV, every mode and corner | no negative slack | +16.3 ps (`func`, SS) after detailed routing, before the ECO | run 7, sign-off timing on `5_route` |
+| hold with OCV, every mode and corner | no negative slack | -43.7 ps (`func`, FF, 207 endpoints) and -57.3 ps at `scan_out[10]` (`shift`, SS) after detailed routing, missed; the ECO stage that repairs them has not finished | run 7, sign-off timing on `5_route` |
+| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | `func` setup +465.1 to +565.3 ps at SS and +657.4 to +718.4 ps at FF, hold +237.0 to +352.5 ps at SS and +127.1 to +191.7 ps at FF; `shift` met too | run 7, sign-off timing on `5_route`, `timing/MODE/CORNER/sta.tsv` |
+| SLVT share | at most 28% of cells | 2.85% (3,456 of 121,188 cells) after detailed routing | run 7, `make check-slvt-share` |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 452.2 and 454.0 ps at SS, extracted after detailed routing, missed | run 7, `flow/trunk.tcl` |
+| skew within each domain | at most 80 ps | 112.7 ps (`clk_core`) and 82.5 ps (`clk_dfe`) at SS, extracted after detailed routing, missed | run 7 |
+| gated standard-cell power | at most 15% of full load | 1.52% (1.34 of 88.0 mW) after detailed routing | run 7, `make check-gated-power` on `5_route` |
+| static IR drop | at most 3% per rail | 4.82% on VDD (33.7 mV) and 3.26% on VSS (22.8 mV), missed | run 7, sign-off `ir` on `5_route` |
+| size | planned 50,000 placed instances | 110,034 synthesized, 121,188 after the tree, repair and routing at 20 slices | run 7 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
@@ -52,26 +54,31 @@ run.
 
 Open, and the design is not signed off:
 
-- Run 6 was stopped in detailed routing, in iteration 9, with 91 violations left after
-  iterations 7 and 8 alike, mostly `Rect Only` on M5. The trunk's non-default rule asks for
-  double widths that no signal layer's width table allows (`runs/full_pass.rst`, case C3). No
-  routed database, GDS, SPEF or hand-off view exists yet, the post-route ECO stage and the
-  trunk check on extracted parasitics have not run, and the whole sign-off run
-  (`make signoff`) has not been made, so `signoff/pending` holds only the items already known
-  to fail.
-- The clock tree misses insertion (440.5 ps against 350 ps, set by gate S2 at the far end of the
-  trunk) and skew (82.7 ps in `clk_core` from region I's long leaf wires, 228.6 ps in `clk_dfe`
-  from its reset synchronizer on the entry buffer). A trial tree on the same placement met both
-  skew targets (73.0 and 61.0 ps); insertion stays about 85 ps over
-  (`runs/full_pass.rst`).
-- Sign-off's `rtl` check fails on the placed netlist of run 6: 4 of 67 outputs (`apb_prdata`
-  bits 21, 23, 26 and 30) and 454 of 15,548 registers are not matched to the RTL. The same
-  netlist passes `equiv` against synthesis and `gatesim` (all eleven bench runs from four
-  starts on the synthesized and the placed netlist). The unmatched points follow registers
-  that synthesis merged or removed. This is not yet reduced to a cause.
-- The scan flush passes on run 6's netlist after global routing (16 chains, 15,328 flops,
-  longest chain 1,573, 1,536 bits checked, no mismatch), and has not yet run on a routed
-  netlist.
+- No final layout exists yet, so `make signoff` has not run whole. Run 7 routed the block with
+  two router markers left (M2 spacing beside a row-end tap cell, off the trunk), and the
+  post-route ECO stage has not yet finished: its first three attempts stopped on a missing
+  wire model, on a pin without access point (DRT-1231) and on an incremental global route
+  that did not end, and the fourth, which passed both, had not finished its routing when
+  these figures were written (`runs/second_pass.rst`). The figures above from `5_route` come from
+  `signoff run ... --only timing,layout -D stage=5_route`, which also failed `electrical`
+  (slew up to 0.392 ns against 0.32 ns at 44 pins at SS, worst on the gates' test-enable
+  pins, and eight scan ports with no buffer) beside `slack` and `ir`, and passed placement,
+  grid, macros, parasitics, corners and power. `signoff/pending` lists each miss.
+- The clock misses insertion and skew after routing (452.2 and 454.0 ps, 112.7 and 82.5 ps at
+  SS). The tree met skew on placement parasitics (73.0 and 61.0 ps), but the routed leaves
+  spread the regional means apart; the branch balance needs routed or global-route
+  parasitics, and insertion a shallower S2 tree.
+- Static IR drop misses 3% on both rails (4.82% on VDD, 3.26% on VSS) with the bump array of
+  `signoff/elmira_dsm.toml`; the grid needs more metal above M6 or more feed points.
+- Sign-off's `rtl` check fails on run 6's placed netlist: 4 of 67 outputs (`apb_prdata` bits
+  21, 23, 26 and 30) and 454 of 15,548 registers are not matched to the RTL. Synthesis removes
+  or merges 229 register bits (sign-extension bits that `wreduce` cuts, equal flops that
+  `opt_merge` joins, constant row bits that `opt_dff` ties off). The check pairs registers by
+  name, so those bits and every register that reads them stay unmatched; the four
+  `apb_prdata` bits are buffered copies of bits 20 and 24. A trial synthesis with `-keepdc`
+  kept all 229 bits for 2.0% more cells and has not been through the flow.
+- The scan flush passes on run 7's routed netlist (16 chains, 15,328 flops, longest chain
+  1,573, 1,536 bits checked, no mismatch), and the SLVT share and gated power are met there.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 - CI takes about 30 to 40 minutes against the 20-minute aim.
