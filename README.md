@@ -81,7 +81,6 @@ Open, and the design is not signed off:
   1,573, 1,536 bits checked, no mismatch), and the SLVT share and gated power are met there.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
-- CI takes about 30 to 40 minutes against the 20-minute aim.
 
 ## Use
 
@@ -91,7 +90,10 @@ ASAP7 platform is read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs, is
 
-    make test
+    make -j 4 test
+
+From a clean checkout with an empty HOME it took 18.3 minutes (1,099 s), with the function
+checks running beside the flow.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), and the flow through global placement with the floorplan and scan check and
