@@ -161,20 +161,14 @@ foreach iterm $sync_loads {
 trunk_buffer $dfe_entry_net $sync_loads [list $sync_x $sync_y] clock_tap_dfe_sync
 lappend trunk_nets clock_tap_dfe_sync_clock
 
-# The trunk routes with double spacing on every layer. Each layer's width table
-# (LEF58_WIDTHTABLE) allows the default width or 0.09/0.12/0.16 um and up, never twice the
-# default: double widths left shapes that broke the layers' rectangle-only rule in detailed
-# routing. M6 and M7 therefore take their next legal width, 0.16 um (five times the default);
-# M2 to M5 keep the default width.
+# The trunk routes at the default width with double spacing on every layer. No layer's width
+# table (LEF58_WIDTHTABLE) holds twice the default width, and the next legal width on M6 and
+# M7, 0.16 um, left rectangle-only markers that the router did not mend.
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [[ord::get_db_tech] findLayer $name]
-    set width [ord::dbu_to_microns [$layer getWidth]]
-    if {$name in {M6 M7}} {
-        set width 0.16
-    }
-    lappend widths $name $width
+    lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
     lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

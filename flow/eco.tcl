@@ -108,8 +108,7 @@ foreach inst [$block getInsts] {
     dict lappend rows [[$inst getBBox] yMin] $inst
 }
 set reach [ord::microns_to_dbu 3.0]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbours 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -151,14 +150,13 @@ set changed [take_up $reroute 1]
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
 take_up $reroute 2
 utl::info FLW 51 "$changed changed nets and $neighbours nets beside changed cells to route again"
-set changed [dict size $reroute]
 foreach entry $ruled_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
 }
 # A pin that still has no access point has its own net's wires taken up too, and routing
 # starts again, three times at most.
-for {set attempt 1} {$changed && $attempt <= 4} {incr attempt} {
+for {set attempt 1} {[dict size $reroute] && $attempt <= 4} {incr attempt} {
     set log $reports_dir/${stage}_route_$attempt.log
     if {![catch {tee -file $log {detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1}} error]} {
         break

@@ -4,16 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 5_1_global_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The trunk rule's 0.16 um on M6 and M7 left 24 rectangle-only markers on M6 that two
-# iterations did not mend, so the trunk takes the default width there too, with double
-# spacing kept on every layer.
-set block [ord::get_db_block]
-set rule [$block findNonDefaultRule clock_trunk]
-foreach name {M6 M7} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    [$rule getLayerRule $layer] setWidth [$layer getWidth]
-}
-
 # detailed route
 # Stubborn iterations took about ten minutes each here: ten iterations end the stage with
 # whatever is left, for the ECO stage to mend.

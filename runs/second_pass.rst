@@ -81,10 +81,11 @@ M2 to M5, where run 6 still had 81 after iteration 7, but M6 kept 24 through ite
    minutes             26     28     20
 
 The 0.16 um trunk wires are the only wide signal shapes on M6, so the markers are theirs, and
-the router was no longer mending them. The attempt was stopped in iteration 3. ``flow/route.tcl``
-now narrows the rule to the default width on M6 and M7 before detailed routing, and keeps
-double spacing on every layer; detailed routing was started again from the same global-route
-database.
+the router was no longer mending them. The attempt was stopped in iteration 3. For the second attempt
+``flow/route.tcl`` (9f167b7) narrowed the rule to the default width on M6 and M7 before
+detailed routing, keeping double spacing on every layer, and routing started again from the
+same global-route database. The tree stage now creates the rule that way, so the next run
+builds it once.
 
 The second attempt, with the default width and double spacing on every layer, had no
 ``Rect Only`` marker in any iteration and took 93 minutes to the limit of ten iterations:
