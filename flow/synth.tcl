@@ -42,8 +42,34 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod syn
 close $channel
 
 # Adders stay out of the full-adder map and the coarse ABC pass; one ABC pass maps all logic.
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+# The steps of synth with -keepdc, so that no flop is merged with an equal one, tied to a
+# constant or cut as a sign extension on the strength of its unknown power-up value. The RTL
+# comparison at sign-off pairs registers by name from a common start.
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
+opt -purge -keepdc
+hierarchy -check
+check
 yosys rename -wire
 
 # Flops with QN only, so each has an SDFH twin.
@@ -53,7 +79,7 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL
     lappend synth_dont_use -dont_use $cell
 }
 dfflibmap -liberty $seq_lib {*}$synth_dont_use
-opt
+opt -keepdc
 setundef -zero
 
 # LVT only: SLVT is given later by the timing repair, to keep its share small.
