@@ -413,13 +413,15 @@ boxes at floorplan and after placement with scan and repair (run 4 in ``runs/``)
      - 8.3%
      - 9.3%
 
-Supply grid. M1 and M2 carry the rails. Straps on M5 (5.4 um pitch), M6 (5.4 um) and M7
-(10.8 um) avoid the keep-out. The M8-M9 mesh (21.6 um pitch, 1.6 um wide) covers the whole
-die, keep-out included. The SRAMs' M4 supply bars are joined from the M5 straps that cross them.
-Signals route on M1-M7.
+Supply grid. M1 and M2 carry the rails, and every rail meets each M5 strap of its net through
+a via stack, up to the edge of every SRAM. Straps on M5 (5.4 um pitch), M6 (5.4 um) and M7
+(10.8 um) avoid the keep-out. The M8-M9 mesh covers the whole die, keep-out included, with
+straps 1.8 um wide at a pitch of 10.8 um and 1.2 um apart, since edges over 1 um long need 1 um
+of space on those layers. The SRAMs' M4 supply bars are joined from the M5 straps that cross
+them. Signals route on M1-M7.
 
-Bumps. The chip feeds the M9 straps from a bump array of 43.2 um pitch, two M9 pitches. VDD
-bumps sit on every second VDD strap and VSS bumps on every second VSS strap, at
+Bumps. The chip feeds the M9 straps from a bump array of 43.2 um pitch, four M9 pitches. VDD
+bumps sit on every fourth VDD strap and VSS bumps on every fourth VSS strap, at
 y = 21.6 + 43.2 j (VDD) and y = 43.2 + 43.2 j (VSS) from the core origin, so each net has about
 20 feed points over the block and no cell is more than about 31 um from one. Sign-off takes the
 same points, on M9 at the strap centres, as the supply sources for IR analysis, with 4 mW per

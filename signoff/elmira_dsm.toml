@@ -66,10 +66,10 @@ sources.VDD = [
   ["M9", 6.16, 196.56], ["M9", 49.36, 196.56], ["M9", 92.56, 196.56], ["M9", 135.76, 196.56], ["M9", 178.96, 196.56]
 ]
 sources.VSS = [
-  ["M9", 25.76, 45.36], ["M9", 68.96, 45.36], ["M9", 112.16, 45.36], ["M9", 155.36, 45.36], ["M9", 198.56, 45.36],
-  ["M9", 25.76, 88.56], ["M9", 68.96, 88.56], ["M9", 112.16, 88.56], ["M9", 155.36, 88.56], ["M9", 198.56, 88.56],
-  ["M9", 25.76, 131.76], ["M9", 68.96, 131.76], ["M9", 112.16, 131.76], ["M9", 155.36, 131.76], ["M9", 198.56, 131.76],
-  ["M9", 25.76, 174.96], ["M9", 68.96, 174.96], ["M9", 112.16, 174.96], ["M9", 155.36, 174.96], ["M9", 198.56, 174.96]
+  ["M9", 24.76, 45.36], ["M9", 67.96, 45.36], ["M9", 111.16, 45.36], ["M9", 154.36, 45.36], ["M9", 197.56, 45.36],
+  ["M9", 24.76, 88.56], ["M9", 67.96, 88.56], ["M9", 111.16, 88.56], ["M9", 154.36, 88.56], ["M9", 197.56, 88.56],
+  ["M9", 24.76, 131.76], ["M9", 67.96, 131.76], ["M9", 111.16, 131.76], ["M9", 154.36, 131.76], ["M9", 197.56, 131.76],
+  ["M9", 24.76, 174.96], ["M9", 67.96, 174.96], ["M9", 111.16, 174.96], ["M9", 154.36, 174.96], ["M9", 197.56, 174.96]
 ]
 
 # The flow swaps the flops for scan flops after floorplan and stitches 16 chains after
