@@ -43,6 +43,32 @@ for {set spare [expr {$chain_count - [dict size $domains]}]} {$spare > 0} {incr 
     dict incr chains_of $longest
 }
 
+# A buffer beside a scan port, between it and the chain. Port buffers go in ahead of placement,
+# when the scan ports still have no chain, so these come here.
+proc scan_port_buffer {port} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set outer [$port getNet]
+    set inner [odb::dbNet_create $block ${name}_inner]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # Flops are taken in rows of 5.4 um, alternately west to east and back, and cut into equal chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $reports_dir/scan_chains.rpt w]
@@ -82,6 +108,8 @@ dict for {key flops} $domains {
         $port disconnect
         $port connect $previous
         remove_unloaded $tied
+        scan_port_buffer [$block findBTerm "scan_in\[$chain\]"]
+        scan_port_buffer $port
         puts $report [format "%-6d %-6s %-40s %6d" $chain $region $clock [expr {$last - $first + 1}]]
         incr chain
     }
