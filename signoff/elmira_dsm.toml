@@ -51,8 +51,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
 # Power from the workload run's full-load window. The chip feeds the M9 straps from a bump array
-# of 43.2 um pitch: VDD bumps on every second VDD strap at 21.6 + 43.2 j um above the core
-# origin, VSS bumps on every second VSS strap at 43.2 + 43.2 j um. Each bump is one source point
+# of 43.2 um pitch: VDD bumps on every fourth VDD strap at 21.6 + 43.2 j um above the core
+# origin, VSS bumps on every fourth VSS strap at 43.2 + 43.2 j um. Each bump is one source point
 # at its strap's centre line.
 [power]
 workload = "test=workload"
