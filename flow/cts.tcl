@@ -251,6 +251,33 @@ foreach entry $sram_clocks {
     incr sram_index
 }
 
+# A register far from its leaf buffer gets a buffer of its own beside it, driven from the
+# leaf's input net. In one run a control register 87 um from its leaf saw 106 ps of clock slew.
+set far_index 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf_buffer [$driver getInst]
+    if {![string match {BUF*} [[$leaf_buffer getMaster] getName]]} continue
+    lassign [inst_location $leaf_buffer] leaf_x leaf_y
+    lassign [inst_location $inst] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 50.0} continue
+    set name clock_far_$far_index
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 74 [format "%s: %.1f um from its leaf, gets %s" [$inst getName] \
+        [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $name]
+    incr far_index
+}
+
 # branch balance
 # The tree builder balances each regional tree on its own. Every branch of the trunk whose
 # registers see the clock earlier than the latest branch gets delay buffers ahead of its tap,
