@@ -1,7 +1,7 @@
 # Implementation flow. Each stage reruns only when the content of its inputs changes.
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 12
 FLOW_RESULTS := $(FLOW_BUILD)/results
 FLOW_LOGS := $(FLOW_BUILD)/logs
