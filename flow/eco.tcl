@@ -65,6 +65,10 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 if {$mode eq "func"} {
+    # Slew on extracted wires, with scan_en released as at placement for its enable tree
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 3
