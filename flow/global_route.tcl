@@ -27,9 +27,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports_dir/rou
 
 # Repair on global-route parasitics, which reroutes each net that it changes. Legalization
 # then runs inside an incremental route, so the nets that it moves are routed again too.
-# Hold is repaired here as well, with a margin, although a pass takes about 20 minutes:
-# the tree stage's hold repair on placement parasitics left -62 ps here and -44 ps after
-# routing, and each repair after routing costs a detailed route over the whole block.
+# Hold is repaired after detailed routing, on extracted parasitics: here every pass of the
+# hold repair legalized the whole block and took about 13 to 20 minutes (1,026 endpoints).
 # The repair may resize a fixed trunk cell or gate enable register, which legalization then
 # cannot move off a tap: they are released for it and fixed again.
 # scan_en is released for the repair as at placement: the tree moved the regional gates and
@@ -39,7 +38,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_utilization 75
 global_connect
 set fixed {}
 foreach inst [$block getInsts] {
