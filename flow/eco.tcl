@@ -138,14 +138,17 @@ foreach inst [$block getInsts] {
 # Changed nets lose their wires ahead of the incremental global route, which gives them new
 # guides. Neighbours' nets keep their guides and lose their wires after it: taken up before it,
 # 9,316 nets kept the incremental route busy for over 35 minutes, against a few for 1,796.
+proc take_up_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 proc take_up {reroute kind} {
     set count 0
     dict for {name value} $reroute {
         if {$value != $kind} continue
-        set wire [[[ord::get_db_block] findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        take_up_wire [[ord::get_db_block] findNet $name]
         incr count
     }
     return $count
@@ -171,10 +174,7 @@ for {set attempt 1} {[dict size $reroute] && $attempt <= 4} {incr attempt} {
     set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    take_up_wire [$iterm getNet]
     utl::warn FLW 53 "no access point at $pin; its net is routed again"
 }
 filler_placement $fill_cells
