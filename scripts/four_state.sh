@@ -30,7 +30,7 @@ fi
 
 command -v iverilog >/dev/null || fail "no iverilog"
 # shellcheck disable=SC2086
-iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb tests/four_state_tb.sv $models $design \
+iverilog -g2012 -I tests -o "$out/four_state.vvp" -s four_state_tb tests/four_state_tb.sv $models $design \
     > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "iverilog stopped"; }
 
 # shellcheck disable=SC2086

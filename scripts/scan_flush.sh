@@ -34,7 +34,7 @@ echo "FIGURE scan_flops $scan_flops"
 [ "$scan_flops" -eq "$chained" ] || fail "$scan_flops scan flops in the netlist, $chained in the chains"
 
 command -v iverilog >/dev/null || fail "no iverilog"
-iverilog -g2012 -o "$out/scan_flush.vvp" -s scan_flush_tb tests/scan_flush_tb.sv tests/models/*.v \
+iverilog -g2012 -I tests -o "$out/scan_flush.vvp" -s scan_flush_tb tests/scan_flush_tb.sv tests/models/*.v \
     "$cells" "$out/netlist.v" > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "iverilog stopped"; }
 timeout "$limit" vvp -n "$out/scan_flush.vvp" +chains="$out/chains.hex" > "$out/run.log" 2>&1
 status=$?
