@@ -179,3 +179,11 @@ proc remove_unloaded {net} {
         odb::dbInst_destroy $inst
     }
 }
+
+# A net loses its routed wire, to be routed again from its guides.
+proc take_up_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}

@@ -138,12 +138,6 @@ foreach inst [$block getInsts] {
 # Changed nets lose their wires ahead of the incremental global route, which gives them new
 # guides. Neighbours' nets keep their guides and lose their wires after it: taken up before it,
 # 9,316 nets kept the incremental route busy for over 35 minutes, against a few for 1,796.
-proc take_up_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 proc take_up {reroute kind} {
     set count 0
     dict for {name value} $reroute {
@@ -161,25 +155,7 @@ foreach entry $ruled_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
 }
-# A pin that still has no access point has its own net's wires taken up too, and routing
-# starts again, three times at most.
-for {set attempt 1} {[dict size $reroute] && $attempt <= 4} {incr attempt} {
-    set log $reports_dir/${stage}_route_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1}} error]} {
-        break
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} [exec tail -50 $log] -> pin]} {
-        utl::error FLW 52 "detailed routing stopped: $error"
-    }
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    take_up_wire [$iterm getNet]
-    utl::warn FLW 53 "no access point at $pin; its net is routed again"
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-
-save_stage $stage
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
+# and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
+odb::dbIntProperty_create $block eco_reroute [dict size $reroute]
+save_stage ${stage}_repaired
