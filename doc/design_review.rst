@@ -75,7 +75,8 @@ Serious findings
        in run 6 at 440.5 ps after the tree, set by gate S2 at the far end of the trunk
        (``runs/full_pass.rst``). Missed in run 7 after detailed routing: 452.2 ps for
        ``clk_core`` and 454.0 ps for ``clk_dfe`` at SS, extracted, with gate S2 at 170.2 ps
-       (``runs/second_pass.rst``).
+       (``runs/second_pass.rst``). Missed in run 8 after detailed routing: 427.0 and 449.8 ps,
+       with gate S2 at 164.3 ps and its tree adding up to 261 ps (``runs/third_pass.rst``).
 
 Minor findings
 --------------
@@ -182,4 +183,4 @@ Second reading
        had no ``Rect Only`` marker on M2 to M5 but kept 24 on M6 through iterations 1 and 2
        (``runs/second_pass.rst``). With the default width everywhere no ``Rect Only`` marker
        appeared, and ten iterations left two M2 spacing markers beside a row-end tap cell, off
-       the trunk.
+       the trunk. Run 8 routed with no marker after five iterations.

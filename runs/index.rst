@@ -90,6 +90,16 @@ record of each run that decided something follows the table.
      - 2 after ten iterations
      - 110,034
      - not recorded
+   * - 8 third-pass
+     - 2a82cef
+     - detailed route, ECO stopped
+     - +130.4 after detailed routing, sign-off timing
+     - 0.0
+     - -45.4 after detailed routing, sign-off timing
+     - 0
+     - 0 after five iterations
+     - 112,183
+     - not recorded
 
 Records
 -------
@@ -101,3 +111,4 @@ Records
    clock_tree_and_route
    full_pass
    second_pass
+   third_pass

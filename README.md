@@ -15,30 +15,32 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named in the last column;
-`runs/index.rst` has the table of runs and a record of each run that decided something. Run 7
-is the second full pass, at RTL 2a82cef: run 6's placement, the clock tree of flow commit
-dee7d3a and the detailed route of 9f167b7. The picture shows the cells of run 7's routed database by
-region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control pink), the SRAMs in grey
-and the PLL keep-out in black; `make picture PICTURE_DB=build/flow/results/5_route.odb` draws
-it.
+`runs/index.rst` has the table of runs and a record of each run that decided something. Run 8
+is the third full pass, at RTL 2a82cef, rebuilt from synthesis with the flow of commit 9d333be
+and the global route of 68128e0; its post-route ECO has not finished, so its figures come
+from the routed database before the ECO (`5_route`). The picture shows the cells of run 8's
+routed database by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control
+pink), the SRAMs in grey and the PLL keep-out in black;
+`make picture PICTURE_DB=build/flow/results/5_route.odb` draws it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 | bench `test=workload`, commit 150739f |
 | input-to-DAC latency | at most 740 cycles | 246 cycles in every run | bench, commit 150739f |
-| setup with OCV, every mode and corner | no negative slack | +16.3 ps (`func`, SS) after detailed routing, before the ECO | run 7, sign-off timing on `5_route` |
-| hold with OCV, every mode and corner | no negative slack | -43.7 ps (`func`, FF, 207 endpoints) and -57.3 ps at `scan_out[10]` (`shift`, SS) after detailed routing, missed; the ECO stage that repairs them has not finished | run 7, sign-off timing on `5_route` |
-| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | `func` setup +465.1 to +565.3 ps at SS and +657.4 to +718.4 ps at FF, hold +237.0 to +352.5 ps at SS and +127.1 to +191.7 ps at FF; `shift` met too | run 7, sign-off timing on `5_route`, `timing/MODE/CORNER/sta.tsv` |
-| SLVT share | at most 28% of cells | 2.85% (3,456 of 121,188 cells) after detailed routing | run 7, `make check-slvt-share` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 452.2 and 454.0 ps at SS, extracted after detailed routing, missed | run 7, `flow/trunk.tcl` |
-| skew within each domain | at most 80 ps | 112.7 ps (`clk_core`) and 82.5 ps (`clk_dfe`) at SS, extracted after detailed routing, missed | run 7 |
-| gated standard-cell power | at most 15% of full load | 1.52% (1.34 of 88.0 mW) after detailed routing | run 7, `make check-gated-power` on `5_route` |
-| static IR drop | at most 3% per rail | 4.82% on VDD (33.7 mV) and 3.26% on VSS (22.8 mV), missed | run 7, sign-off `ir` on `5_route` |
-| size | planned 50,000 placed instances | 110,034 synthesized, 121,188 after the tree, repair and routing at 20 slices | run 7 |
+| setup with OCV, every mode and corner | no negative slack | +130.4 ps (`func`, SS) after detailed routing, before the ECO | run 8, sign-off timing on `5_route` |
+| hold with OCV, every mode and corner | no negative slack | -45.4 ps (`func`, FF, 191 endpoints) and -50.5 ps (`shift`, SS, 7 endpoints) before the ECO, missed; the ECO that repairs them has not finished | run 8, sign-off timing on `5_route` |
+| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | `func` setup +427.6 to +572.4 ps at SS and +647.5 to +719.5 ps at FF, hold +220.4 to +371.7 ps at SS and +114.5 to +202.5 ps at FF; `shift` met too | run 8, sign-off timing on `5_route`, `timing/MODE/CORNER/sta.tsv` |
+| SLVT share | at most 28% of cells | 2.81% (3,461 of 123,112 cells) after detailed routing | run 8, `scripts/slvt_share.tcl` on `5_route` |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 427.0 and 449.8 ps at SS, extracted after detailed routing, missed | run 8, `make check-trunk TRUNK_STAGE=5_route` |
+| skew within each domain | at most 80 ps | 102.9 ps (`clk_core`, SS), 95.8 ps (`clk_core`, FF) and 85.5 ps (`clk_dfe`, SS), extracted after detailed routing, missed | run 8 |
+| gated standard-cell power | at most 15% of full load | 1.55% (1.38 of 89.0 mW) after detailed routing | run 8, `make check-gated-power` on `5_route` |
+| static IR drop | at most 3% per rail | 2.57% on VDD (18.0 mV) and 2.24% on VSS (15.7 mV) | run 8, sign-off `ir` on `5_route` |
+| size | planned 50,000 placed instances | 112,183 synthesized, 123,112 after the tree, repair and routing at 20 slices | run 8 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
-the planned size; nothing was added or cut to reach it.
+the planned size; nothing was added or cut to reach it. Synthesis that keeps every register
+(run 8) adds 2%.
 
 ## Status
 
@@ -54,31 +56,27 @@ run.
 
 Open, and the design is not signed off:
 
-- No final layout exists yet, so `make signoff` has not run whole. Run 7 routed the block with
-  two router markers left (M2 spacing beside a row-end tap cell, off the trunk), and the
-  post-route ECO stage has not yet finished: its first three attempts stopped on a missing
-  wire model, on a pin without access point (DRT-1231) and on an incremental global route
-  that did not end, and the fourth, which passed both, had not finished its routing when
-  these figures were written (`runs/second_pass.rst`). The figures above from `5_route` come from
-  `signoff run ... --only timing,layout -D stage=5_route`, which also failed `electrical`
-  (slew up to 0.392 ns against 0.32 ns at 44 pins at SS, worst on the gates' test-enable
-  pins, and eight scan ports with no buffer) beside `slack` and `ir`, and passed placement,
-  grid, macros, parasitics, corners and power. `signoff/pending` lists each miss.
-- The clock misses insertion and skew after routing (452.2 and 454.0 ps, 112.7 and 82.5 ps at
-  SS). The tree met skew on placement parasitics (73.0 and 61.0 ps), but the routed leaves
-  spread the regional means apart; the branch balance needs routed or global-route
-  parasitics, and insertion a shallower S2 tree.
-- Static IR drop misses 3% on both rails (4.82% on VDD, 3.26% on VSS) with the bump array of
-  `signoff/elmira_dsm.toml`; the grid needs more metal above M6 or more feed points.
-- Sign-off's `rtl` check fails on run 6's placed netlist: 4 of 67 outputs (`apb_prdata` bits
-  21, 23, 26 and 30) and 454 of 15,548 registers are not matched to the RTL. Synthesis removes
-  or merges 229 register bits (sign-extension bits that `wreduce` cuts, equal flops that
-  `opt_merge` joins, constant row bits that `opt_dff` ties off). The check pairs registers by
-  name, so those bits and every register that reads them stay unmatched; the four
-  `apb_prdata` bits are buffered copies of bits 20 and 24. A trial synthesis with `-keepdc`
-  kept all 229 bits for 2.0% more cells and has not been through the flow.
-- The scan flush passes on run 7's routed netlist (16 chains, 15,328 flops, longest chain
-  1,573, 1,536 bits checked, no mismatch), and the SLVT share and gated power are met there.
+- No final layout exists yet, so `make signoff` has not run whole. Run 8 routed the block with
+  no router marker (`runs/third_pass.rst`). Its post-route ECO repaired slew at 34 nets and
+  hold at 250 endpoints (602 buffers) and routed them down to one marker, then stopped on the
+  path of its marker report, which a braced command had left unsubstituted; the database was
+  lost. The ECO now writes its repaired database and routes it in a session of its own; that
+  routing session has not yet run to its end, nor have the `shift` ECO, the finish stage with
+  its GDS and the views. Sign-off of `5_route` (`--only timing` and `--only layout`) passed
+  placement, grid, macros, power, IR drop, routing, parasitics and corners, met setup
+  everywhere and missed hold and slew, as the table and `signoff/pending` say. Its `clocks`,
+  `sdc`, `constrained` and `exceptions` checks were not judged on run 8.
+- The clock misses insertion and skew after routing. The spread grows inside the large
+  regions once their leaves are routed (S2 from 46.2 to 96.6 ps at SS), so the regional trees
+  need tighter leaf clusters or a balance on routed parasitics, and insertion a shallower tree
+  below the gates.
+- Sign-off's `rtl` check on run 8's placed netlist matches every register but one
+  (`gate_was_open`, 1 of 15,719): its bits for regions D and O are read by nobody, so the
+  check's reading of the RTL drops their flops, while synthesis keeps them inside the gate
+  controller's hierarchy. The fix, letting that module dissolve into the top, needs a new
+  synthesis. Before run 8, 454 registers were unmatched.
+- The scan flush passes on run 8's placed netlist (16 chains, 15,691 flops, longest chain
+  1,613, 1,536 bits checked, no mismatch), through the new scan port buffers.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
@@ -100,7 +98,7 @@ coverage, mutants), and the flow through global placement with the floorplan and
 the early sign-off run. `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off, and then the project's own checks on the finished layout with each one's
 failing case (`scripts/checks.mk`). Every flow stage reruns only when the content of its inputs
-changes, and the stage thread counts are pinned in `flow/flow.mk` (6, and 12 for detailed
+changes, and the stage thread counts are pinned in `flow/flow.mk` (8, and 12 for detailed
 routing and the ECO stage), since results differ between thread counts.
 
 | folder | contents |
