@@ -13,8 +13,10 @@ read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions {*}$r
 hierarchy -check -top $design
 
 # The units under the top (every slice among them) stay modules through synthesis, so
-# that regions and cell reports follow them; the clock and reset wrappers dissolve.
-set wrappers {clock_gate clock_mux reset_sync sync_bit}
+# that regions and cell reports follow them; the clock and reset wrappers dissolve. So does
+# the gate controller: nothing reads its gate_was_open bits for regions D and O, and only
+# in the flat top are their flops removed as the RTL's are.
+set wrappers {clock_gate clock_mux reset_sync sync_bit gate_control}
 set top_units [tee -q -s result.string select -list-mod $design/c:* %M A:liberty_cell %d]
 foreach module [split [string trim $top_units] "\n"] {
     if {[lindex [split $module {$}] 0] ni $wrappers} {
