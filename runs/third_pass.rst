@@ -24,10 +24,20 @@ placed netlist (``--only rtl -D stage=3_place``, 18 minutes) now matches every r
 
 Before, 454 registers and four outputs were unmatched. The one left is ``gate_was_open``: its
 bits for regions D and O are read by nobody, so the check's own reading of the RTL removes
-their flops, while synthesis keeps them because the gate controller keeps its hierarchy. The
-fix is to let the gate controller dissolve into the top, as the clock and reset wrappers do;
-it needs a new synthesis and is not in run 8. Outputs (67 of 67), clocks, resets and macro
-inputs are proved, and 36 ``term_y`` bits rest on the random runs.
+their flops, while synthesis keeps them because the gate controller keeps its hierarchy.
+Outputs (67 of 67), clocks, resets and macro inputs are proved, and 36 ``term_y`` bits rest on
+the random runs.
+
+The gate controller now dissolves into the top, as the clock and reset wrappers do, which
+removes the two flops (15,700 flops, 112,108 cells). That synthesis was built apart, to the
+floorplan only, and the check on its floorplan netlist (``--only rtl``, 10 minutes) proves
+every register:
+
+.. code-block:: text
+
+   registers pass 15722 of 15722 registers' next states proved equal to the RTL
+
+It is not in run 8's layout, which was built before it.
 
 Power grid
 ----------

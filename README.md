@@ -70,11 +70,13 @@ Open, and the design is not signed off:
   regions once their leaves are routed (S2 from 46.2 to 96.6 ps at SS), so the regional trees
   need tighter leaf clusters or a balance on routed parasitics, and insertion a shallower tree
   below the gates.
-- Sign-off's `rtl` check on run 8's placed netlist matches every register but one
-  (`gate_was_open`, 1 of 15,719): its bits for regions D and O are read by nobody, so the
-  check's reading of the RTL drops their flops, while synthesis keeps them inside the gate
-  controller's hierarchy. The fix, letting that module dissolve into the top, needs a new
-  synthesis. Before run 8, 454 registers were unmatched.
+- Sign-off's `rtl` check on run 8's placed netlist matched every register but one
+  (`gate_was_open`, 1 of 15,719; 454 were unmatched before run 8): its bits for regions D and
+  O are read by nobody, so the check's reading of the RTL drops their flops, while synthesis
+  kept them inside the gate controller's hierarchy. Synthesis now flattens that module into
+  the top (commit e0df9be), and the check proves all 15,722 registers on the floorplan
+  netlist of that synthesis, built apart from run 8. The flow has not yet run past the
+  floorplan with it, so run 8's layout still has the two extra flops.
 - The scan flush passes on run 8's placed netlist (16 chains, 15,691 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), through the new scan port buffers.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
