@@ -56,14 +56,12 @@ proc scan_port_buffer {port} {
         foreach iterm [$outer getITerms] {
             $iterm connect $inner
         }
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $inner
     } else {
         $port disconnect
         $port connect $inner
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $inner
     }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
     set box [$port getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
