@@ -227,7 +227,9 @@ dict set regions C [list [list $row_x1 $corner_y0 $core_right $core_top]]
 dict set regions T [list [list [expr {$keepout_x0 - $trunk_gap}] $margin $keepout_x0 $band_y1]]
 
 # Every register joins the region of the gate that clocks it, and the logic in its fan-in joins
-# with it; registers of the gate controller and the APB block on ungated clocks form region C.
+# with it; the registers on ungated clocks, which are the gate controller's and the APB
+# block's, form region C. Synthesis flattens the gate controller, so its registers are found
+# by their clock and not by name.
 # The gate enable registers start in the trunk column (T), to sit beside their gates once the
 # trunk is built. The reset synchronizers, the clock gates and the clock muxes join no region.
 proc is_register {master} {
@@ -257,10 +259,8 @@ foreach inst [$block getInsts] {
     set clock [[$inst findITerm CLK] getNet]
     if {[dict exists $gate_regions $clock]} {
         set region [dict get $gate_regions $clock]
-    } elseif {[regexp {^u_(control|apb)/} [$inst getName]]} {
-        set region C
     } else {
-        continue
+        set region C
     }
     dict set region_of $inst $region
     lappend pending $inst
