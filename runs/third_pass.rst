@@ -37,7 +37,11 @@ every register:
 
    registers pass 15722 of 15722 registers' next states proved equal to the RTL
 
-It is not in run 8's layout, which was built before it.
+It is not in run 8's layout, which was built before it. Flattened, the controller's registers
+lost the ``u_control/`` prefix by which the floorplan had chosen region C, and CI's floorplan
+check then found a scan chain of 19 flops with no region; the floorplan now puts every
+register on an ungated clock in region C, the same set as before (998 cells on the new
+synthesis).
 
 Power grid
 ----------
@@ -147,9 +151,12 @@ together, but the spread inside the large regions doubles once their leaves are 
      - 449.8 and 85.5 ps
 
 At FF the ``clk_core`` skew is 95.8 ps. The gates see the clock at 164.3 (S2) to 231.1 ps (D),
-and the trees below them add 170 to 260 ps. The leaf wires that the tree builder estimates on
-M5 are routed largely on M2 and M3, and differ most in the regions with the most sinks; the
-next tree needs tighter leaf clusters or a balance on routed parasitics, and fewer levels.
+and the trees below them add 170 to 260 ps. Per-sink arrivals on the extracted database
+place the spread between leaf buffers, not inside them: in S2 the 542 leaves' mean arrivals
+run from 328.6 to 425.1 ps, while the sinks of any one leaf agree within 7 ps (median 0.4 ps),
+and S0 and O look the same. The upper levels of the regional trees, balanced by the tree
+builder on its own wire estimate, lose that balance once routed. The next tree needs a
+balance on global-route or routed parasitics, and fewer levels for insertion.
 
 Post-route ECO
 --------------

@@ -66,10 +66,11 @@ Open, and the design is not signed off:
   placement, grid, macros, power, IR drop, routing, parasitics and corners, met setup
   everywhere and missed hold and slew, as the table and `signoff/pending` say. Its `clocks`,
   `sdc`, `constrained` and `exceptions` checks were not judged on run 8.
-- The clock misses insertion and skew after routing. The spread grows inside the large
-  regions once their leaves are routed (S2 from 46.2 to 96.6 ps at SS), so the regional trees
-  need tighter leaf clusters or a balance on routed parasitics, and insertion a shallower tree
-  below the gates.
+- The clock misses insertion and skew after routing. The spread inside the large regions
+  doubles once they are routed (S2 from 46.2 to 96.6 ps at SS), and it lies between the leaf
+  buffers, whose sinks agree within 7 ps, so the upper levels of the regional trees need a
+  balance on global-route or routed parasitics, and insertion a shallower tree below the
+  gates.
 - Sign-off's `rtl` check on run 8's placed netlist matched every register but one
   (`gate_was_open`, 1 of 15,719; 454 were unmatched before run 8): its bits for regions D and
   O are read by nobody, so the check's reading of the RTL drops their flops, while synthesis
