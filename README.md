@@ -93,8 +93,8 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME it took 18.3 minutes (1,099 s), with the function
-checks running beside the flow.
+From a clean checkout with an empty HOME it took 17.1 minutes (1,027 s) at commit b310506, with
+the function checks running beside the flow.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), and the flow through global placement with the floorplan and scan check and
