@@ -157,5 +157,11 @@ foreach entry $ruled_nets {
 }
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
 # and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
-odb::dbIntProperty_create $block eco_reroute [dict size $reroute]
+# The shift ECO starts from the func ECO's database, which already carries the count.
+set property [odb::dbIntProperty_find $block eco_reroute]
+if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block eco_reroute [dict size $reroute]
+} else {
+    $property setValue [dict size $reroute]
+}
 save_stage ${stage}_repaired

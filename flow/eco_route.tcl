@@ -13,9 +13,9 @@ set reroute [expr {$property eq "NULL" ? 1 : [$property getValue]}]
 
 # A pin that still has no access point has its own net's wires taken up too, and routing
 # starts again, three times at most.
+set command [list detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1]
 for {set attempt 1} {$reroute && $attempt <= 4} {incr attempt} {
     set log $reports_dir/${stage}_route_$attempt.log
-    set command [list detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter 10 -verbose 1]
     if {![catch {tee -file $log $command} error]} {
         break
     }
