@@ -1,7 +1,8 @@
 # Post-route repair on extracted parasitics, then an incremental route of the touched nets
 source [file join [file dirname [info script]] common.tcl]
 
-# One mode a session: func repairs setup and hold, shift then repairs the scan paths' hold.
+# One mode a session: func repairs setup and hold, shift then repairs the scan paths' hold on
+# the func repair's database, before either is routed, so that one detailed route serves both.
 set mode func
 set start 5_route
 set stage 5_2_eco
@@ -17,10 +18,12 @@ set ::clock_tree_built 1
 read_mode $mode
 set block [ord::get_db_block]
 
-# The start's SPEF comes from flow/extract.tcl, run in a session of its own: extraction here
-# would drop the router's patches from the database that this stage saves.
+# The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
+# extraction here would drop the router's patches from the database that this stage saves.
+# In the shift session the nets that the func repair changed have no wires yet and no
+# parasitics, so their wire delay counts as zero, which only shortens hold paths.
 foreach corner $corner_names {
-    read_spef -corner $corner $results_dir/$start.spef
+    read_spef -corner $corner $results_dir/5_route.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -157,11 +160,11 @@ foreach entry $ruled_nets {
 }
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
 # and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
-# The shift ECO starts from the func ECO's database, which already carries the count.
+# The shift session adds its nets to the func session's count.
 set property [odb::dbIntProperty_find $block eco_reroute]
 if {$property eq "NULL"} {
     odb::dbIntProperty_create $block eco_reroute [dict size $reroute]
 } else {
-    $property setValue [dict size $reroute]
+    $property setValue [expr {[$property getValue] + [dict size $reroute]}]
 }
 save_stage ${stage}_repaired

@@ -28,6 +28,10 @@ for {set attempt 1} {$reroute && $attempt <= 4} {incr attempt} {
     take_up_wire [$iterm getNet]
     utl::warn FLW 53 "no access point at $pin; its net is routed again"
 }
+if {$property ne "NULL"} {
+    $property setValue 0
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

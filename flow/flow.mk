@@ -61,8 +61,9 @@ flow-route: flow-global-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 
 flow-eco: flow-route
-	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl && $(FLOW_OPENROAD) flow/eco.tcl && FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_2_eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,FLOW_STAGE=5_2_eco $(FLOW_OPENROAD) flow/extract.tcl && ECO_MODE=shift ECO_START=5_2_eco ECO_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/eco.tcl && ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco_repaired.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl,FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl && $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb,$(FLOW_RESULTS)/5_2_eco_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_2_eco_repaired ECO_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
 flow-finish: flow-eco
 	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
