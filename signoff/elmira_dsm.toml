@@ -119,16 +119,11 @@ reason = "the core side's answer is held from the acknowledge toggle until the n
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_apb.apb_pready"]
+from = ["u_apb.*"]
 to = ["scan_out"]
-reason = "the pclk scan chain ends on a scan_out port, which carries no data in functional operation"
+reason = "the pclk scan chain ends on a scan_out port, which carries no data in functional operation; the chain is stitched by location, so its last register can be any pclk register of the APB block"
 
 # structure
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[25]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "these bits are zero in every register, ID included"
-
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
