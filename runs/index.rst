@@ -100,6 +100,16 @@ record of each run that decided something follows the table.
      - 0 after five iterations
      - 112,183
      - not recorded
+   * - 9 fourth-pass
+     - 2a82cef
+     - ECO detailed route, stopped by a machine shutdown
+     - -14.7 after detailed routing, flow's extraction
+     - -126.2 after detailed routing, flow's extraction
+     - -97.8 after detailed routing, flow's extraction
+     - 0
+     - 0 after detailed routing
+     - 112,108
+     - not recorded
 
 Records
 -------
@@ -112,3 +122,4 @@ Records
    full_pass
    second_pass
    third_pass
+   fourth_pass
