@@ -19,14 +19,30 @@ for {set attempt 1} {$reroute && $attempt <= 4} {incr attempt} {
     if {![catch {tee -file $log $command} error]} {
         break
     }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} [exec tail -50 $log] -> pin]} {
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [exec cat $log]]]
+    if {$attempt == 4 || $pins eq ""} {
         utl::error FLW 52 "detailed routing stopped: $error"
     }
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    take_up_wire [$iterm getNet]
-    utl::warn FLW 53 "no access point at $pin; its net is routed again"
+    # The database keeps the escaped names of flattened hierarchy (gen_slice\[18\].u_slice/...)
+    # as the router prints them; a name without escapes is tried second.
+    foreach line $pins {
+        set pin [lindex [split $line] 1]
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 54 "detailed routing stopped: no instance $inst_name for the pin without access"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 54 "detailed routing stopped: no pin $pin"
+        }
+        take_up_wire [$iterm getNet]
+        utl::warn FLW 53 "no access point at $pin; its net is routed again"
+    }
 }
 if {$property ne "NULL"} {
     $property setValue 0
