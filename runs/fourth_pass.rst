@@ -84,3 +84,40 @@ fell in O (86 to 42), I (53 to 46) and S2 (82 to 71) but rose in S0 (95 to 111),
 adopted. Delaying the early leaves instead would take about 5,400 buffers. Still to try:
 moving the buffers before the tree builder's branch balance, or only on late branches; and
 for insertion, a shallower tree below the gates.
+
+Run 10, after global routing
+----------------------------
+
+Global routing used 927,803 um of wire. Detailed routing took 81 minutes at twelve threads
+(peak 38.6 GB) and left one marker after ten iterations (175, 13, 2, 2, then 1 for the last
+six), an M4 spacing between ``u_collect/net7223`` and an obstruction:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: obstruction: ... net:u_collect/net7223
+           bbox = (85.4750, 27.1680) - (85.5360, 27.1920) on Layer M4
+
+On the flow's extraction the routed block read setup +20.2 ps and hold -96.8 ps in ``func``.
+The ``func`` ECO buffered 28 nets over the slew limit (20 buffers, 3 resizes), found no setup
+miss, and added 961 hold buffers at 365 endpoints; 1,777 changed nets and 9,632 neighbour nets
+were marked for routing. The ``shift`` ECO on its result found hold at -13.8 ps on 58
+endpoints and added 63 buffers (126 changed and 2,125 neighbour nets).
+
+The ECO's detailed route gave 13,661 markers after its first iteration and 1,269 after its
+second, and stopped in its third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_slice\[18\].u_slice/current_word\[44\]$_DFFE_PP_/SI does not have access point
+   [ERROR DRT-1231] Pin gen_slice\[15\].u_slice/current_word\[114\]$_DFFE_PP_/SI does not have access point
+   Error: eco_route.tcl, 30 invalid command name "NULL"
+
+The stage is written to take up the net of such a pin and route again, but it removed the
+escapes from the instance's name before looking it up, and the database keeps them: a short
+session on the repaired database found ``gen_slice\[18\].u_slice/current_word\[44\]$_DFFE_PP_``
+by its escaped name and nothing by the plain one. The stage now looks the name up as printed
+(then without escapes), takes up the nets of every such pin in the log, and stops with a
+message for a pin that it cannot find (commit 98b8cbe). The ECO's detailed route, the finish
+stage, the views and the whole sign-off have not run on run 10; the retry path itself has not
+yet run.

@@ -110,6 +110,16 @@ record of each run that decided something follows the table.
      - 0 after detailed routing
      - 112,108
      - not recorded
+   * - 10 fourth-pass
+     - 2a82cef
+     - ECO detailed route, stopped by DRT-1231
+     - +20.2 after detailed routing, flow's extraction
+     - not recorded
+     - -96.8 after detailed routing, flow's extraction
+     - 0
+     - 1 after ten iterations
+     - 112,108
+     - not recorded
 
 Records
 -------

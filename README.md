@@ -18,7 +18,9 @@ The design is not signed off. Figures come from the runs named in the last colum
 `runs/index.rst` has the table of runs and a record of each run that decided something. Run 8
 is the third full pass, at RTL 2a82cef, rebuilt from synthesis with the flow of commit 9d333be
 and the global route of 68128e0; its post-route ECO has not finished, so its figures come
-from the routed database before the ECO (`5_route`). The picture shows the cells of run 8's
+from the routed database before the ECO (`5_route`). The fourth pass (runs 9 and 10) has not
+yet reached a sign-off run beyond the checks named under Status, so the table still gives
+run 8. The picture shows the cells of run 8's
 routed database by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control
 pink), the SRAMs in grey and the PLL keep-out in black;
 `make picture PICTURE_DB=build/flow/results/5_route.odb` draws it.
@@ -57,15 +59,19 @@ run.
 Open, and the design is not signed off:
 
 - No final layout exists yet, so `make signoff` has not run whole. Run 8 routed the block with
-  no router marker (`runs/third_pass.rst`). Its post-route ECO repaired slew at 34 nets and
-  hold at 250 endpoints (602 buffers) and routed them down to one marker, then stopped on the
-  path of its marker report, which a braced command had left unsubstituted; the database was
-  lost. The ECO now writes its repaired database and routes it in a session of its own; that
-  routing session has not yet run to its end, nor have the `shift` ECO, the finish stage with
-  its GDS and the views. Sign-off of `5_route` (`--only timing` and `--only layout`) passed
-  placement, grid, macros, power, IR drop, routing, parasitics and corners, met setup
-  everywhere and missed hold and slew, as the table and `signoff/pending` say. Its `clocks`,
-  `sdc`, `constrained` and `exceptions` checks were not judged on run 8.
+  no router marker (`runs/third_pass.rst`); sign-off of its routed database before the ECO
+  (`--only timing` and `--only layout`) passed placement, grid, macros, power, IR drop,
+  routing, parasitics and corners, met setup everywhere and missed hold and slew, as the table
+  and `signoff/pending` say. Its `clocks`, `sdc`, `constrained` and `exceptions` checks were
+  not judged. Runs 9 and 10, the fourth pass at flow commit 5f5d202, repair `func` and `shift`
+  on one unrouted database and route both at once (`runs/fourth_pass.rst`). Run 9's routed
+  database before the ECO passed `lvs` (7 of 7), and at the tree stage `structure`, `crossings`
+  and `equiv`; its ECO routing was lost when the machine was shut down. Run 10, on a new
+  machine, routed to one marker (an M4 spacing against an obstruction), repaired hold at 365
+  `func` and 58 `shift` endpoints, and its ECO routing stopped at the third iteration with
+  DRT-1231 on two scan inputs, where the stage's retry looked the pins' instance up by the wrong
+  name. That lookup is mended (commit 98b8cbe) but has not yet run; the ECO routing, the finish
+  stage with its GDS, the views and the whole sign-off are still to run.
 - The clock misses insertion and skew after routing. The spread inside the large regions
   doubles once they are routed (S2 from 46.2 to 96.6 ps at SS), and it lies between the leaf
   buffers, whose sinks agree within 7 ps, so the upper levels of the regional trees need a
