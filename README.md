@@ -82,8 +82,8 @@ Open, and the design is not signed off:
   O are read by nobody, so the check's reading of the RTL drops their flops, while synthesis
   kept them inside the gate controller's hierarchy. Synthesis now flattens that module into
   the top (commit e0df9be), and the check proves all 15,722 registers on the floorplan
-  netlist of that synthesis, built apart from run 8. The flow has not yet run past the
-  floorplan with it, so run 8's layout still has the two extra flops.
+  netlist of that synthesis, built apart from run 8. Run 8's layout still has the two extra flops;
+  runs 9 and 10 are built from the new synthesis.
 - The scan flush passes on run 8's placed netlist (16 chains, 15,691 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), through the new scan port buffers.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
