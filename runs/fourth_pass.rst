@@ -33,7 +33,7 @@ minutes) and given to sign-off's layout decks alone:
 
    PASS  lvs          7 of 7 items passed, 330 s
 
-The same database passed ``structure`` (7 of 7) and ``crossings`` (9 of 9) at the tree stage
+Run 9's tree-stage database passed ``structure`` (7 of 7) and ``crossings`` (9 of 9)
 once the sign-off configuration let the ``pclk`` chain end on any APB register (the chain's
 last flop moves with stitching by location) and stopped listing five ``apb_prdata`` bits as
 constant outputs (they are driven by kept registers since synthesis keeps every register),
@@ -58,6 +58,10 @@ trunk report at the tree stage reads:
    MISS clk_dfe insertion 423.6 ps at SS (limit 350)
 
 The thread counts are pinned, so the difference comes from the machine.
+
+The early sign-off run on run 10's placed database, with the configuration of commit 84686c8
+(``signoff run --early``, 6 minutes), passed ``lock``, ``placement``, ``exceptions``,
+``constrained`` and ``sdc``.
 Global routing ended with no overflow, setup +2.2 ps and hold -129.2 ps on its estimate.
 
 Clock trials on run 8
