@@ -485,7 +485,8 @@ RTL freeze
 The RTL is frozen at commit 2a82cef, the RTL of runs 4 to 6. The first pass through clock tree,
 routing and sign-off called for no change to it. The outline is fixed with it: the die is
 213.84 um square (45,727.5 um2) and the core 209.52 um square (43,898.6 um2) inside a 2.16 um
-margin, with the keep-out, pin sides and macro places given under Floorplan.
+margin, with the keep-out, pin sides and macro places given under Floorplan. The flow's
+floorplan stage takes this core side as a fixed setting from run 11 on.
 
 From here on an RTL change needs a reason from a report, a review finding or a failing test,
 and its commit message gives that reason.

@@ -2,8 +2,8 @@
 
 # floorplan and scan
 set core_utilization 0.53
-# The outline is sized from the netlist until it is frozen here (core side in um, a multiple of 2.16).
-set core_side_frozen {}
+# The outline is frozen here (core side in um, a multiple of 2.16); left empty, it is sized from the netlist.
+set core_side_frozen 209.52
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25
 set scan_chain_count 16
