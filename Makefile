@@ -29,7 +29,14 @@ FINAL_CHECKS := check-trunk check-slvt-share check-gated-power check-scan-flush 
     check-four-state-netlist
 FINAL_CHECKS_BAD := check-trunk-bad check-slvt-share-bad check-gated-power-bad check-scan-flush-bad \
     check-four-state-bad-reset check-four-state-bad-model
-FINAL_DB := CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
+# The four-state run reads the finished netlist without taps, fill and decaps, which have no
+# simulation model (scripts/write_netlist.tcl); the finish stage's 6_final.v holds them.
+FINAL_NETLIST := build/checks/final/netlist.v
+FINAL_DB := CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_NETLIST=$(FINAL_NETLIST)
+
+$(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
 SIGNOFF_FLAGS ?=

@@ -77,6 +77,11 @@ Serious findings
        ``clk_core`` and 454.0 ps for ``clk_dfe`` at SS, extracted, with gate S2 at 170.2 ps
        (``runs/second_pass.rst``). Missed in run 8 after detailed routing: 427.0 and 449.8 ps,
        with gate S2 at 164.3 ps and its tree adding up to 261 ps (``runs/third_pass.rst``).
+       Missed in run 12 on the finished layout: 435.8 ps for ``clk_core`` and 537.0 ps for
+       ``clk_dfe`` at SS, extracted; the ``clk_dfe`` figure comes from two capture registers
+       placed 130 um from the others, and trials that put the trunk taps beside the trunk
+       centre or changed the tree builder's settings stayed above 366 ps at the tree stage
+       (``runs/fifth_pass.rst``).
 
 Minor findings
 --------------
@@ -114,7 +119,9 @@ Minor findings
        OpenSTA and shift hold behind the gates is never repaired.
      - The flow's copy of the shift constraints leaves ``scan_en`` free.
      - Sign-off timing in ``shift`` at FF. Result: the flow repaired shift hold to +3.0 ps
-       after the clock tree (run 5); sign-off timing not run.
+       after the clock tree (run 5). Sign-off timing on run 12's finished layout finds
+       ``shift`` hold missed at three endpoints at FF (-14.4 ps, the ``func`` path from
+       ``u_collect`` into ``u_outbanks``) and at one at SS (-0.4 ps, from ``scan_in[3]``).
    * - M6
      - After ``rst_n`` alone the core side clears its acknowledge toggle while the request
        toggle is still 1, so the last APB request is replayed.
@@ -183,4 +190,5 @@ Second reading
        had no ``Rect Only`` marker on M2 to M5 but kept 24 on M6 through iterations 1 and 2
        (``runs/second_pass.rst``). With the default width everywhere no ``Rect Only`` marker
        appeared, and ten iterations left two M2 spacing markers beside a row-end tap cell, off
-       the trunk. Run 8 routed with no marker after five iterations.
+       the trunk. Run 8 routed with no marker after five iterations, and run 12 after seven,
+       with its ECO routing clean after nine; run 12's GDS passed sign-off's drc and lvs.

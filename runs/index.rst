@@ -120,6 +120,26 @@ record of each run that decided something follows the table.
      - 1 after ten iterations
      - 112,108
      - not recorded
+   * - 11 fifth-pass
+     - 2a82cef
+     - ECO detailed route, stopped by a machine restart
+     - +10.8 after detailed routing, flow's extraction
+     - not recorded
+     - -37.8 after detailed routing, flow's extraction
+     - 0
+     - 0 after five iterations
+     - 112,108
+     - not recorded
+   * - 12 fifth-pass
+     - 2a82cef
+     - finish (GDS) and the whole sign-off, after the first post-route ECO
+     - +27.7, sign-off
+     - 0.0, sign-off
+     - -14.4 at FF, sign-off
+     - 0
+     - 0 after seven iterations, and 0 after the ECO's nine
+     - 112,108
+     - 16,111, sign-off
 
 Records
 -------
@@ -133,3 +153,4 @@ Records
    second_pass
    third_pass
    fourth_pass
+   fifth_pass

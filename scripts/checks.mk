@@ -38,7 +38,7 @@ $(CHECKS_TWO_STATE_MODELS): scripts/liberty_models.py
 check-four-state:
 	CHECK_OUT=$(CHECKS_OUT)/four_state/rtl bash scripts/four_state.sh
 
-check-four-state-netlist: $(CHECKS_MODELS)
+check-four-state-netlist: $(CHECKS_MODELS) $(CHECKS_NETLIST)
 	NETLIST=$(CHECKS_NETLIST) PLUSARGS=+netlist CHECK_OUT=$(CHECKS_OUT)/four_state/netlist bash scripts/four_state.sh
 
 check-four-state-bad-reset:

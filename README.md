@@ -15,77 +15,69 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named in the last column;
-`runs/index.rst` has the table of runs and a record of each run that decided something. Run 8
-is the third full pass, at RTL 2a82cef, rebuilt from synthesis with the flow of commit 9d333be
-and the global route of 68128e0; its post-route ECO has not finished, so its figures come
-from the routed database before the ECO (`5_route`). The fourth pass (runs 9 and 10) has not
-yet reached a sign-off run beyond the checks named under Status, so the table still gives
-run 8. The picture shows the cells of run 8's
-routed database by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control
-pink), the SRAMs in grey and the PLL keep-out in black;
-`make picture PICTURE_DB=build/flow/results/5_route.odb` draws it.
+`runs/index.rst` has the table of runs and a record of each run that decided something. Run 12
+is the fifth full pass, at RTL 2a82cef, built from a clean folder with the flow of commit
+ea087ae through the first post-route ECO and its routing, then finished to GDS; its whole
+sign-off (`make signoff`) is recorded in `runs/fifth_pass.rst`. The picture shows the cells of
+run 12's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan,
+control pink), the SRAMs in grey and the PLL keep-out in black;
+`make picture PICTURE_DB=build/flow/results/6_final.odb` draws it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 | bench `test=workload`, commit 150739f |
-| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | bench, commit 150739f |
-| setup with OCV, every mode and corner | no negative slack | +130.4 ps (`func`, SS) after detailed routing, before the ECO | run 8, sign-off timing on `5_route` |
-| hold with OCV, every mode and corner | no negative slack | -45.4 ps (`func`, FF, 191 endpoints) and -50.5 ps (`shift`, SS, 7 endpoints) before the ECO, missed; the ECO that repairs them has not finished | run 8, sign-off timing on `5_route` |
-| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | `func` setup +427.6 to +572.4 ps at SS and +647.5 to +719.5 ps at FF, hold +220.4 to +371.7 ps at SS and +114.5 to +202.5 ps at FF; `shift` met too | run 8, sign-off timing on `5_route`, `timing/MODE/CORNER/sta.tsv` |
-| SLVT share | at most 28% of cells | 2.81% (3,461 of 123,112 cells) after detailed routing | run 8, `scripts/slvt_share.tcl` on `5_route` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 427.0 and 449.8 ps at SS, extracted after detailed routing, missed | run 8, `make check-trunk TRUNK_STAGE=5_route` |
-| skew within each domain | at most 80 ps | 102.9 ps (`clk_core`, SS), 95.8 ps (`clk_core`, FF) and 85.5 ps (`clk_dfe`, SS), extracted after detailed routing, missed | run 8 |
-| gated standard-cell power | at most 15% of full load | 1.55% (1.38 of 89.0 mW) after detailed routing | run 8, `make check-gated-power` on `5_route` |
-| static IR drop | at most 3% per rail | 2.57% on VDD (18.0 mV) and 2.24% on VSS (15.7 mV) | run 8, sign-off `ir` on `5_route` |
-| size | planned 50,000 placed instances | 112,183 synthesized, 123,112 after the tree, repair and routing at 20 slices | run 8 |
+| throughput | 16 samples per cycle | 16.0 | bench `test=workload`, commit 150739f; sign-off `bench` in run 12 |
+| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | bench, commit 150739f; sign-off `bench` in run 12 |
+| setup with OCV, every mode and corner | no negative slack | +27.7 ps (`func`, SS) | run 12, sign-off `slack` on `6_final` |
+| hold with OCV, every mode and corner | no negative slack | -14.4 ps at FF on three endpoints (`func` and `shift`) and -0.4 ps at SS on one `shift` endpoint, missed | run 12, sign-off `slack` on `6_final` |
+| gate enables, setup and hold at every regional gate, SS and FF | no negative slack | `func` setup +458.3 to +565.6 ps at SS and +665.2 to +714.9 ps at FF, hold +190.5 to +344.7 ps at SS and +97.3 to +188.0 ps at FF; `shift` hold +185.8 to +344.7 ps at SS and +93.2 to +188.0 ps at FF | run 12, sign-off `timing/MODE/CORNER/sta.tsv` |
+| slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on seven pins at SS (worst 0.363 ns) and one at TT and FF, missed | run 12, sign-off `electrical` |
+| port registers' clock arrival | within 5% of the period of the mean | `clk_core` 19 of 62 registers over, worst 67.1 ps against 47.1 ps; `clk_dfe` one register at 144.6 ps against 94.1 ps, missed | run 12, sign-off `clocks` |
+| SLVT share | at most 28% of cells | 2.81% (3,482 of 123,994 cells) | run 12, `make check-slvt-share` on `6_final` |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 435.8 and 537.0 ps at SS, extracted, missed | run 12, `make check-trunk` on `6_final` |
+| skew within each domain | at most 80 ps | `clk_core` 107.6 ps (SS) and 94.6 ps (FF), `clk_dfe` 160.0 ps (SS) and 134.9 ps (FF), missed | run 12, `make check-trunk` on `6_final` |
+| gated standard-cell power | at most 15% of full load | 1.56% (1.39 of 89.0 mW) | run 12, `make check-gated-power` on `6_final` |
+| static IR drop | at most 3% per rail | 2.68% on VDD (18.8 mV) and 2.20% on VSS (15.4 mV) | run 12, sign-off `ir` |
+| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS | run 12, sign-off `drc` and `lvs` |
+| size | planned 50,000 placed instances | 112,108 synthesized, 123,994 standard cells after the tree, repair and routing at 20 slices | run 12 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
 the planned size; nothing was added or cut to reach it. Synthesis that keeps every register
-(run 8) adds 2%.
+(run 8 on) adds 2%.
 
 ## Status
 
 The RTL is frozen at 2a82cef, with the outline (die 213.84 um square, 45,727.5 um2) fixed in
-`doc/plan.rst`.
+`doc/plan.rst`; the flow's floorplan stage takes the core side as a fixed setting.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/schedule.rst`), the
 reference model (`model/`), the full RTL at 20 slices, the top-level testbench (eleven runs,
 all passing on the RTL), coverage (100% of lines, 99.6% of branches) and mutants (29 of 30 and
 17 of 20 caught), both modes' constraints, and the flow through global placement with 16 scan
 chains stitched, checked in CI by the floorplan check, the SLVT share and the early sign-off
-run.
+run. The flow builds the block to GDS with no router marker, and the whole sign-off has run on
+it (run 12): 25 checks pass, among them drc, lvs, power, ir, gatesim, rtl and equiv.
 
 Open, and the design is not signed off:
 
-- No final layout exists yet, so `make signoff` has not run whole. Run 8 routed the block with
-  no router marker (`runs/third_pass.rst`); sign-off of its routed database before the ECO
-  (`--only timing` and `--only layout`) passed placement, grid, macros, power, IR drop,
-  routing, parasitics and corners, met setup everywhere and missed hold and slew, as the table
-  and `signoff/pending` say. Its `clocks`, `sdc`, `constrained` and `exceptions` checks were
-  not judged. Runs 9 and 10, the fourth pass at flow commit 5f5d202, repair `func` and `shift`
-  on one unrouted database and route both at once (`runs/fourth_pass.rst`). Run 9's routed
-  database before the ECO passed `lvs` (7 of 7), and at the tree stage `structure`, `crossings`
-  and `equiv`; its ECO routing was lost when the machine was shut down. Run 10, on a new
-  machine, routed to one marker (an M4 spacing against an obstruction), repaired hold at 365
-  `func` and 58 `shift` endpoints, and its ECO routing stopped at the third iteration with
-  DRT-1231 on two scan inputs, where the stage's retry looked the pins' instance up by the wrong
-  name. That lookup is mended (commit 98b8cbe) but has not yet run; the ECO routing, the finish
-  stage with its GDS, the views and the whole sign-off are still to run.
-- The clock misses insertion and skew after routing. The spread inside the large regions
-  doubles once they are routed (S2 from 46.2 to 96.6 ps at SS), and it lies between the leaf
-  buffers, whose sinks agree within 7 ps, so the upper levels of the regional trees need a
-  balance on global-route or routed parasitics, and insertion a shallower tree below the
-  gates.
-- Sign-off's `rtl` check on run 8's placed netlist matched every register but one
-  (`gate_was_open`, 1 of 15,719; 454 were unmatched before run 8): its bits for regions D and
-  O are read by nobody, so the check's reading of the RTL drops their flops, while synthesis
-  kept them inside the gate controller's hierarchy. Synthesis now flattens that module into
-  the top (commit e0df9be), and the check proves all 15,722 registers on the floorplan
-  netlist of that synthesis, built apart from run 8. Run 8's layout still has the two extra flops;
-  runs 9 and 10 are built from the new synthesis.
-- The scan flush passes on run 8's placed netlist (16 chains, 15,691 flops, longest chain
-  1,613, 1,536 bits checked, no mismatch), through the new scan port buffers.
+- Sign-off leaves `slack`, `electrical` and `clocks` open on run 12 (`signoff/pending`): hold
+  misses of 14.4 ps or less at four endpoints and slew over the limit at eight pins, left by
+  the rerouting of the first post-route ECO, and port registers whose clock arrives too far
+  from their clock's mean. A second ECO round on the routed database (`flow/eco_final.tcl`)
+  is in the flow after commit ea087ae: it moves regional tree buffers that stand more than
+  40 um from their loads' centroid, routes and extracts that, then repairs slew, setup and
+  hold with margins of 10% and 10 ps. Its result has not yet been signed off.
+- The clock misses insertion and skew. In run 12 the DAC lanes 16 to 31 see the clock about
+  66 ps after lanes 0 to 15, since region O's level-two buffer that serves them stands 70 to
+  100 um from their leaves, and two `clk_dfe` capture registers placed 130 um from the others
+  hang on a branch that takes 198 ps. The regional trees below the gates take up to about
+  260 ps against the plan's 130, and trials that moved the trunk taps or changed the tree
+  builder's settings did not reach 350 ps (`runs/fifth_pass.rst`).
+- The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
+  1,613, 1,536 bits checked, no mismatch), and so does the four-state run on the RTL. The
+  four-state run on the finished netlist stopped in Icarus on the taps, fill and decaps that
+  the finish stage's netlist holds; `make signoff` now gives it the netlist without them, and
+  that has not yet run.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
