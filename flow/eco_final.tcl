@@ -1,0 +1,215 @@
+# Second post-route repair, on the routed and repaired database: slew, setup and hold on the
+# extracted parasitics of the first ECO's routing, then an incremental route of the touched nets.
+# The first ECO (flow/eco.tcl) repairs on the parasitics of the first detailed route, and its
+# own routing of about 16,000 nets moves some delays again: in run 12 sign-off then found hold
+# at -14.4 ps on three endpoints and slew up to 0.363 ns against 0.32 ns on seven pins. This
+# round changes far fewer nets, and repairs with margins of 10 ps and 10%. Ahead of it, a
+# clock session (ECO_MODE=clock) moves regional tree buffers that stand far from their loads,
+# and is routed and extracted on its own, so that the repair times the moved tree on its wires.
+# It repeats the first ECO's bookkeeping, which moves into common.tcl for both at the next
+# rebuild from the clock tree, since common.tcl is an input of every stage.
+source [file join [file dirname [info script]] common.tcl]
+
+# One mode a session, as in the first ECO: func, then shift on the func session's database.
+set mode $::env(ECO_MODE)
+set start $::env(ECO_START)
+set stage $::env(ECO_STAGE)
+set spef $::env(ECO_SPEF)
+open_stage $start
+set_parasitic_model
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_mode [expr {$mode eq "shift" ? "shift" : "func"}]
+set block [ord::get_db_block]
+
+# The SPEF comes from flow/extract.tcl in a session of its own. In the shift session the nets
+# that the func session changed have no wires yet and no parasitics. The clock session moves
+# cells and reads none.
+if {$mode ne "clock"} {
+    foreach corner $corner_names {
+        read_spef -corner $corner $results_dir/$spef.spef
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# Pins, cells and locations of every net, to find the nets that the repair changes.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# repair
+# Cells that the repair leaves as they were are locked for legalization, so that only new and
+# resized cells move and few routed nets change.
+set before [net_signatures]
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+remove_fillers
+
+# The trunk's non-default rule stays off during the incremental route, as at global route
+# (GRT-0228 otherwise), and goes back on for detailed routing.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+if {$mode eq "clock"} {
+    # A buffer of a regional tree (clkbuf_*) that stands more than 40 um from the centroid of
+    # its loads moves to that centroid. The tree builder places its upper levels at the
+    # centroid of a whole region's sinks; where a region's registers lie in groups far apart,
+    # as region O's DAC lanes on either side of the keep-out, a level-two buffer drove 14 leaf
+    # buffers 70 to 100 um away, and the lanes it served saw the clock about 66 ps after the
+    # others. Its one input wire is then the long one, with one load at its end.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} continue
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [ord::dbu_to_microns [expr {int(abs($centre_x - $x) + abs($centre_y - $y))}]]
+        if {$distance <= 40.0} continue
+        utl::info FLW 56 [format "%s moves %.1f um to the centroid of its %d loads" \
+            [$inst getName] $distance $count]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {int($x - [$box getDX] / 2.0)}] [expr {int($y - [$box getDY] / 2.0)}]
+        incr moved
+    }
+    utl::info FLW 57 "$moved tree buffers moved"
+} elseif {$mode eq "func"} {
+    # Slew on extracted wires, with scan_en released as at placement for its enable tree
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_gate_cloning
+}
+if {$mode ne "clock"} {
+    repair_timing -hold -hold_margin 10
+}
+# A fixed trunk cell or enable register that the repair resized is released for legalization.
+set locked {}
+set released {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]}]
+    if {!$same && $status eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    } elseif {$same && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+    $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+global_connect
+
+# Wires of new nets and of nets whose pins changed or moved are routed again, and so are the
+# nets of every cell within 3 um of a new, moved or resized cell. The router computes pin access
+# afresh beside such a cell, and with the old wires of its neighbours' nets in place it found
+# none for a neighbour's pin (DRT-1231).
+set reroute [dict create]
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    dict set reroute $name 1
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 3.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach other [dict get $rows $y] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {![dict exists $reroute [$net getName]]} {
+                    dict set reroute [$net getName] 2
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+# Changed nets lose their wires ahead of the incremental global route, which gives them new
+# guides. Neighbours' nets keep their guides and lose their wires after it: taken up before it,
+# 9,316 nets kept the incremental route busy for over 35 minutes, against a few for 1,796.
+proc take_up {reroute kind} {
+    set count 0
+    dict for {name value} $reroute {
+        if {$value != $kind} continue
+        take_up_wire [[ord::get_db_block] findNet $name]
+        incr count
+    }
+    return $count
+}
+set changed [take_up $reroute 1]
+global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
+take_up $reroute 2
+utl::info FLW 55 "$changed changed nets and $neighbours nets beside changed cells to route again"
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
+# and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
+# The shift session adds its nets to the func session's count.
+set property [odb::dbIntProperty_find $block eco_reroute]
+if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block eco_reroute [dict size $reroute]
+} else {
+    $property setValue [expr {[$property getValue] + [dict size $reroute]}]
+}
+save_stage ${stage}_repaired
