@@ -214,8 +214,8 @@ The clock misses have plain causes in the routed tree (paths read with
 - The 32 DAC lane registers sit in two groups on the south edge, either side of the keep-out.
   Lanes 0 to 15 (x about 53 um) see the clock at about 360 ps; lanes 16 to 31 and
   ``dac_valid`` (x about 155 um) at about 426 ps, since region O's level-two buffer that serves
-  them stands at (82.4, 53.5) um, the centroid of the whole region, and drives 14 leaf buffers
-  70 to 100 um away (28 fF), so each leaf takes 90 to 108 ps.
+  them stands at (82.4, 53.5) um and drives 14 leaf buffers 70 to 100 um away (28 fF), so
+  each leaf takes 90 to 108 ps.
 - ``u_capture/word_valid`` and ``u_capture/toggle`` were placed at (137, 195) um beside the
   logic they feed, 130 um from the other capture registers by gate D on the west edge. Their
   leaf hangs off a level-two buffer at (19, 149) um through a repeater that net repair added
@@ -247,4 +247,59 @@ The scan flush passed on the finished layout (16 chains, 15,689 flops, longest c
 on the finished netlist did not run: Icarus stopped on 190,980 instances of taps, fill and
 decaps, which the finish stage's ``6_final.v`` holds and which have no simulation model.
 ``make signoff`` now writes the netlist for it without them (``scripts/write_netlist.tcl``, as
-the scan flush does).
+the scan flush does); run on the same layout that way (``make check-four-state-netlist`` with
+that netlist), it passed: no control output unknown after reset, 284 DAC words, and 108
+DAC codes unknown while ``dac_valid`` was high, which the check counts but lets pass on a
+netlist, since Icarus does not resolve the mapped loop clear from an all-unknown start.
+
+Each of the project's checks failed on its bad case in the same ``make signoff``: the trunk
+report on a tap with ten extra buffers (``clk_core`` skew 273.3 ps), the SLVT share on a
+database with cells swapped to SLVT (41.60%), the gated power with the gates held open
+(100%), the scan flush with two scan inputs swapped (chain 3 bit 3), and the four-state run
+without reset and with an output bank that never drives its read data.
+
+Second ECO round (flow 454f11c)
+-------------------------------
+
+The flow of commit 454f11c adds a second post-route ECO round (``flow/eco_final.tcl``) on run
+12's routed and repaired database; every earlier stage of run 12 stands, since none of their
+inputs changed. Its clock session moved the eight regional tree buffers that stood more than
+40 um from their loads' centroid (``FLW-0056``): three level-two buffers of region D (40.7 to
+57.3 um), one of region I (47.2 um), three of region O (43.6, 44.8 and 108.9 um, the last the
+buffer of DAC lanes 16 to 31) and one of S0 (52.3 um). Their 12 nets and 421 neighbour nets
+were routed again: 40 minutes at twelve threads (peak 38.6 GB), 1,217, 148, 125, 7, 1, 1 and
+then 0 markers. On that route's extraction DAC lane 22 saw the clock at 412.5 ps instead of
+425.9 ps and lane 0 at 368.2 ps instead of 359.9 ps (SS, late, the same query on both
+databases), so the move closed 22 of the 66 ps between the two halves; ``word_valid`` stayed
+at 539.0 ps.
+
+On the same extraction the ``func`` session read setup +27.6 ps and hold -29.7 ps, buffered 27
+nets for slew (33 buffers, 2 resizes) and added 1,103 hold buffers at 835 endpoints, most of
+them inside the new 10 ps margin; the ``shift`` session read hold -1.9 ps and added 219
+buffers at 196 endpoints. The two marked 2,191 and 436 changed nets and 23,595 and 4,621
+neighbour nets for routing.
+
+The detailed route of these nets went from 31,615 markers after iteration 0 to 3,438 after
+iteration 1 (about 45 minutes together at twelve threads, peak 39.3 GB), then stopped in
+iteration 2 on one pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_slice\[12\].u_slice/term_2\[12\]$_SDFF_PP0_/SI does not have access point
+   [WARNING FLW-0053] no access point at gen_slice\[12\].u_slice/term_2\[12\]$_SDFF_PP0_/SI; its net is routed again
+
+This is the first run of the ECO routing's retry: it found the instance by its escaped name,
+took the pin's net up and started the detailed route again. That second attempt reached 12,690
+markers halfway through iteration 0 and was then killed by the kernel when memory ran out
+(``oom-kill``, 37.7 GB resident), because a sign-off run had been started beside it by mistake
+(``make -n signoff`` runs the recipe, which calls ``$(MAKE)``). So the second round has no
+routed result, no finish and no sign-off. Run 12's figures in the README and in
+``signoff/pending`` are those of its first sign-off above, on the layout that flow ea087ae
+finishes from the first ECO's routing.
+
+Two lessons for the next run. The hold margin of 10 ps turned 835 endpoints into repairs and
+some 26,000 nets into a route as long as the first ECO's, where the few misses that sign-off
+found called for a few buffers; a margin near the misses' size, or a repair of the listed
+endpoints alone, keeps the round small. And the clock moves closed only a third of the gap
+between the DAC lane halves, so port-register balance needs its own step after the tree (a
+buffer level chosen per group of port registers), rather than buffer moves.

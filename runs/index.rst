@@ -140,6 +140,16 @@ record of each run that decided something follows the table.
      - 0 after seven iterations, and 0 after the ECO's nine
      - 112,108
      - 16,111, sign-off
+   * - 12 second ECO round (flow 454f11c)
+     - 2a82cef
+     - second ECO's detailed route, killed when memory ran out
+     - +27.6 after the clock move, flow's extraction
+     - not recorded
+     - -29.7 after the clock move, flow's extraction
+     - 0
+     - 0 after the clock move's route; the repair's route not finished
+     - 112,108
+     - not recorded
 
 Records
 -------

@@ -18,7 +18,8 @@ The design is not signed off. Figures come from the runs named in the last colum
 `runs/index.rst` has the table of runs and a record of each run that decided something. Run 12
 is the fifth full pass, at RTL 2a82cef, built from a clean folder with the flow of commit
 ea087ae through the first post-route ECO and its routing, then finished to GDS; its whole
-sign-off (`make signoff`) is recorded in `runs/fifth_pass.rst`. The picture shows the cells of
+sign-off (`make signoff` at commit ea087ae, whose `signoff run` wrote `runs/signoff.csv`) is
+recorded in `runs/fifth_pass.rst`. The picture shows the cells of
 run 12's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan,
 control pink), the SRAMs in grey and the PLL keep-out in black;
 `make picture PICTURE_DB=build/flow/results/6_final.odb` draws it.
@@ -64,9 +65,13 @@ Open, and the design is not signed off:
   misses of 14.4 ps or less at four endpoints and slew over the limit at eight pins, left by
   the rerouting of the first post-route ECO, and port registers whose clock arrives too far
   from their clock's mean. A second ECO round on the routed database (`flow/eco_final.tcl`)
-  is in the flow after commit ea087ae: it moves regional tree buffers that stand more than
+  is in the flow from commit 454f11c: it moves regional tree buffers that stand more than
   40 um from their loads' centroid, routes and extracts that, then repairs slew, setup and
-  hold with margins of 10% and 10 ps. Its result has not yet been signed off.
+  hold with margins of 10% and 10 ps. In run 12 its clock move routed clean, but the routing
+  of its repair stopped on DRT-1231 at one scan input, and the retry's second attempt was
+  killed when memory ran out beside a sign-off run started by mistake, so it has no finished
+  layout and no sign-off yet (`runs/fifth_pass.rst`).
+  The figures above come from the layout that flow ea087ae finishes, without this round.
 - The clock misses insertion and skew. In run 12 the DAC lanes 16 to 31 see the clock about
   66 ps after lanes 0 to 15, since region O's level-two buffer that serves them stands 70 to
   100 um from their leaves, and two `clk_dfe` capture registers placed 130 um from the others
@@ -75,9 +80,9 @@ Open, and the design is not signed off:
   builder's settings did not reach 350 ps (`runs/fifth_pass.rst`).
 - The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), and so does the four-state run on the RTL. The
-  four-state run on the finished netlist stopped in Icarus on the taps, fill and decaps that
-  the finish stage's netlist holds; `make signoff` now gives it the netlist without them, and
-  that has not yet run.
+  four-state run on the finished netlist first stopped in Icarus on the taps, fill and decaps
+  that the finish stage's netlist holds; `make signoff` now gives it the netlist without them,
+  and on that it passed.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
