@@ -68,6 +68,8 @@ flow-eco: flow-route
 
 # Second ECO round on the first one's routed result (flow/eco_final.tcl): a clock session, its
 # routing and extraction, then func and shift repair on that extraction, and their routing.
+# It is run on its own (make flow-eco-final) and finish does not yet read it: its first run
+# ended before its last routing finished (runs/fifth_pass.rst).
 flow-eco-final: flow-eco
 	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco_final.tcl,ECO_MODE=clock ECO_START=5_3_eco_shift ECO_SPEF=none ECO_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/eco_final.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock.odb,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_4_eco_clock FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
@@ -76,8 +78,8 @@ flow-eco-final: flow-eco
 	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_final.tcl,ECO_MODE=shift ECO_START=5_5_eco_final_repaired ECO_SPEF=5_4_eco_clock ECO_STAGE=5_6_eco_final_shift $(FLOW_OPENROAD) flow/eco_final.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift.odb,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_6_eco_final_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-flow-finish: flow-eco-final
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_6_eco_final_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
+flow-finish: flow-eco
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_SS.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_FF.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_TT.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)

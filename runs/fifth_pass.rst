@@ -303,3 +303,7 @@ found called for a few buffers; a margin near the misses' size, or a repair of t
 endpoints alone, keeps the round small. And the clock moves closed only a third of the gap
 between the DAC lane halves, so port-register balance needs its own step after the tree (a
 buffer level chosen per group of port registers), rather than buffer moves.
+
+Since the round has not finished once, the finish stage reads the first ECO's routed result
+again after commit 6d84f8c, as in flow ea087ae that made run 12's finished layout, and the round
+runs on its own (``make flow-eco-final``) until it does.

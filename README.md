@@ -64,14 +64,15 @@ Open, and the design is not signed off:
 - Sign-off leaves `slack`, `electrical` and `clocks` open on run 12 (`signoff/pending`): hold
   misses of 14.4 ps or less at four endpoints and slew over the limit at eight pins, left by
   the rerouting of the first post-route ECO, and port registers whose clock arrives too far
-  from their clock's mean. A second ECO round on the routed database (`flow/eco_final.tcl`)
-  is in the flow from commit 454f11c: it moves regional tree buffers that stand more than
-  40 um from their loads' centroid, routes and extracts that, then repairs slew, setup and
-  hold with margins of 10% and 10 ps. In run 12 its clock move routed clean, but the routing
-  of its repair stopped on DRT-1231 at one scan input, and the retry's second attempt was
-  killed when memory ran out beside a sign-off run started by mistake, so it has no finished
-  layout and no sign-off yet (`runs/fifth_pass.rst`).
-  The figures above come from the layout that flow ea087ae finishes, without this round.
+  from their clock's mean. A second ECO round on the routed database (`flow/eco_final.tcl`,
+  run by `make flow-eco-final` and not yet read by the finish stage) came with commit
+  454f11c: it moves regional tree buffers that stand more than 40 um from their loads'
+  centroid, routes and extracts that, then repairs slew, setup and hold with margins of 10%
+  and 10 ps. In run 12 its clock move routed clean, but the routing of its repair stopped on
+  DRT-1231 at one scan input, and the retry's second attempt was killed when memory ran out
+  beside a sign-off run started by mistake, so it has no finished layout and no sign-off yet
+  (`runs/fifth_pass.rst`). The figures above come from the layout that the finish stage
+  builds without it.
 - The clock misses insertion and skew. In run 12 the DAC lanes 16 to 31 see the clock about
   66 ps after lanes 0 to 15, since region O's level-two buffer that serves them stands 70 to
   100 um from their leaves, and two `clk_dfe` capture registers placed 130 um from the others
