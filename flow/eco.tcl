@@ -1,32 +1,56 @@
-# Post-route repair on extracted parasitics, then an incremental route of the touched nets
+# Post-route repair on extracted parasitics, then an incremental route of the touched nets.
+# The first round (5_2_eco, 5_3_eco_shift) repairs on the parasitics of the first detailed
+# route. A second round (make flow-eco-final) works on the first one's routed result and its
+# own extraction: its rerouting of about 16,000 nets had moved delays again, and in run 12
+# sign-off then found hold at -14.4 ps on three endpoints and slew up to 0.363 ns against
+# 0.32 ns on seven pins. Ahead of its repair, a clock session (ECO_MODE=clock) moves regional
+# tree buffers that stand far from their loads, and is routed and extracted on its own, so that
+# the repair times the moved tree on its wires.
 source [file join [file dirname [info script]] common.tcl]
 
-# One mode a session: func repairs setup and hold, shift then repairs the scan paths' hold on
-# the func repair's database, before either is routed, so that one detailed route serves both.
+# One mode a session: func repairs slew, setup and hold, shift then repairs the scan paths'
+# hold on the func repair's database, before either is routed, so that one detailed route
+# serves both. ECO_SPEF names the extraction, ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (%) the
+# repair margins; the defaults are the first round's.
 set mode func
 set start 5_route
 set stage 5_2_eco
+set spef 5_route
+set hold_margin 3
+set slew_margin 5
 if {[info exists ::env(ECO_MODE)]} {
     set mode $::env(ECO_MODE)
     set start $::env(ECO_START)
     set stage $::env(ECO_STAGE)
 }
+if {[info exists ::env(ECO_SPEF)]} {
+    set spef $::env(ECO_SPEF)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+}
 open_stage $start
 set_parasitic_model
 set_dont_use $dont_use
 set ::clock_tree_built 1
-read_mode $mode
+read_mode [expr {$mode eq "shift" ? "shift" : "func"}]
 set block [ord::get_db_block]
 
 # The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
 # extraction here would drop the router's patches from the database that this stage saves.
 # In the shift session the nets that the func repair changed have no wires yet and no
-# parasitics, so their wire delay counts as zero, which only shortens hold paths.
-foreach corner $corner_names {
-    read_spef -corner $corner $results_dir/5_route.spef
+# parasitics, so their wire delay counts as zero, which only shortens hold paths. The clock
+# session moves cells and reads none.
+if {$mode ne "clock"} {
+    foreach corner $corner_names {
+        read_spef -corner $corner $results_dir/$spef.spef
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Pins, cells and locations of every net, to find the nets that the repair changes.
 proc net_signatures {} {
@@ -67,21 +91,61 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$mode eq "clock"} {
+    # A buffer of a regional tree (clkbuf_*) that stands more than 40 um from the centroid of
+    # its loads moves to that centroid. The tree builder left some upper-level buffers far
+    # from the loads they drive; where a region's registers lie in groups far apart, as region
+    # O's DAC lanes on either side of the keep-out, a level-two buffer drove 14 leaf buffers
+    # 70 to 100 um away, and the lanes it served saw the clock about 66 ps after the
+    # others. Its one input wire is then the long one, with one load at its end.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} continue
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [ord::dbu_to_microns [expr {int(abs($centre_x - $x) + abs($centre_y - $y))}]]
+        if {$distance <= 40.0} continue
+        utl::info FLW 56 [format "%s moves %.1f um to the centroid of its %d loads" \
+            [$inst getName] $distance $count]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {int($x - [$box getDX] / 2.0)}] [expr {int($y - [$box getDY] / 2.0)}]
+        incr moved
+    }
+    utl::info FLW 57 "$moved tree buffers moved"
+} elseif {$mode eq "func"} {
     # Slew on extracted wires, with scan_en released as at placement for its enable tree
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_gate_cloning
 }
-repair_timing -hold -hold_margin 3
+if {$mode ne "clock"} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 # A fixed trunk cell or enable register that the repair resized is released for legalization.
 set locked {}
 set released {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
-    set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]}]
     if {!$same && $status eq "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
         lappend released $inst

@@ -66,16 +66,17 @@ flow-eco: flow-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb,$(FLOW_RESULTS)/5_2_eco_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_2_eco_repaired ECO_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-# Second ECO round on the first one's routed result (flow/eco_final.tcl): a clock session, its
-# routing and extraction, then func and shift repair on that extraction, and their routing.
+# Second ECO round on the first one's routed result (flow/eco.tcl): a clock session, its
+# routing and extraction, then func and shift repair on that extraction with margins of 10 ps
+# and 10%, and their routing.
 # It is run on its own (make flow-eco-final) and finish does not yet read it: its first run
 # ended before its last routing finished (runs/fifth_pass.rst).
 flow-eco-final: flow-eco
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco_final.tcl,ECO_MODE=clock ECO_START=5_3_eco_shift ECO_SPEF=none ECO_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/eco_final.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=clock ECO_START=5_3_eco_shift ECO_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock.odb,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_4_eco_clock FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock.spef,$(FLOW_RESULTS)/5_4_eco_clock.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/extract.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb,$(FLOW_RESULTS)/5_4_eco_clock.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_final.tcl,ECO_MODE=func ECO_START=5_4_eco_clock ECO_SPEF=5_4_eco_clock ECO_STAGE=5_5_eco_final $(FLOW_OPENROAD) flow/eco_final.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_final.tcl,ECO_MODE=shift ECO_START=5_5_eco_final_repaired ECO_SPEF=5_4_eco_clock ECO_STAGE=5_6_eco_final_shift $(FLOW_OPENROAD) flow/eco_final.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb,$(FLOW_RESULTS)/5_4_eco_clock.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_4_eco_clock ECO_SPEF=5_4_eco_clock ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_STAGE=5_5_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_5_eco_final_repaired ECO_SPEF=5_4_eco_clock ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_STAGE=5_6_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift.odb,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_6_eco_final_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
 flow-finish: flow-eco

@@ -306,4 +306,6 @@ buffer level chosen per group of port registers), rather than buffer moves.
 
 Since the round has not finished once, the finish stage reads the first ECO's routed result
 again after commit 6d84f8c, as in flow ea087ae that made run 12's finished layout, and the round
-runs on its own (``make flow-eco-final``) until it does.
+runs on its own (``make flow-eco-final``) until it does. The round's script, first a near
+copy of ``flow/eco.tcl``, has since become a second use of that file, whose clock session and
+margins it selects by environment; the first round's defaults are unchanged.

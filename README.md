@@ -64,8 +64,8 @@ Open, and the design is not signed off:
 - Sign-off leaves `slack`, `electrical` and `clocks` open on run 12 (`signoff/pending`): hold
   misses of 14.4 ps or less at four endpoints and slew over the limit at eight pins, left by
   the rerouting of the first post-route ECO, and port registers whose clock arrives too far
-  from their clock's mean. A second ECO round on the routed database (`flow/eco_final.tcl`,
-  run by `make flow-eco-final` and not yet read by the finish stage) came with commit
+  from their clock's mean. A second ECO round on the routed database (`make flow-eco-final`,
+  a second use of `flow/eco.tcl`, not yet read by the finish stage) came with commit
   454f11c: it moves regional tree buffers that stand more than 40 um from their loads'
   centroid, routes and extracts that, then repairs slew, setup and hold with margins of 10%
   and 10 ps. In run 12 its clock move routed clean, but the routing of its repair stopped on
