@@ -74,3 +74,9 @@ min = 16
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 740
+
+# outline fixed at RTL freeze: 213.84 um square die, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45727
+max = 45728
