@@ -80,7 +80,8 @@
       "+test=edges",
       "+test=full_scale",
       "+test=test_mode",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=clear_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,6 +44,9 @@ with the runs listed in ``design.json``.
      - With ``test_mode`` high the functional clocks must have no effect on any output.
    * - ``saturation``
      - GAP_COUNT saturates at 65535.
+   * - ``clear_race``
+     - Clears of GAP_COUNT, MISMATCH_COUNT and a MISMATCH_MAP bit with one event in the cycle
+       before the clear acts, in its cycle and in the cycle after, each read back exactly.
 
 Coverage reaches 100% of lines and 99.6% of branches. The one branch not reached is the first
 arm of the block parity select at ``rtl/slice.sv:175``. Mutants: 29 of 30 caught over all modules (one proved to
@@ -117,8 +120,19 @@ as we can show, changes no port behaviour that the specification defines.
 
 Other limits of the bench:
 
-* A clear meeting an increment in the same core cycle is not provoked deterministically at the
-  ports, so the bench checks the counters' bounds there, not the exact outcome.
+* The interface bounds, but does not give, the cycle in which an event reaches a counter and
+  the one in which an access is performed, so the ``clear_race`` run finds them with reads. A
+  read whose setup phase is sampled just before ``clk_core`` edge ``n`` shows an event made at
+  edge ``x`` exactly when ``x - n`` is at most a boundary ``B``. The run finds ``B`` by
+  bisection between -16 and 16 with one event per read, and prints -2 for GAP_COUNT and -1 for
+  MISMATCH_COUNT. We take a clear set up at the same distance from its next edge to be
+  performed in the cycle that such a read would be, since both take the one request path, so it
+  meets an event at ``x - n = B + 1`` in its own cycle. Clears with a lone gap at ``B``,
+  ``B + 1`` and ``B + 2`` must leave GAP_COUNT at 0, 1 and 1, and MISMATCH_COUNT and the map
+  bit follow the same rule. The ports cannot show that premise. A design whose clears acted
+  one cycle after its reads would fail the run, and one that dropped the event of the clear's
+  own cycle but cleared one cycle early would pass it. Setup edges within 100 ps of a
+  ``clk_core`` edge are skipped. BURST_COUNT is cleared only away from its events.
 * Saturation is checked for GAP_COUNT only. MISMATCH_COUNT and BURST_COUNT would need far more
   than the 40 s that all runs share.
 * The 16-cycle bound on event arrival is checked with a few cycles of margin.

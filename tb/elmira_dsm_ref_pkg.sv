@@ -160,6 +160,12 @@ package elmira_dsm_ref_pkg;
 
       k = b % slices;
       job_start = zero_lead + 12 * b;
+
+      // The last step of the slice's previous job took its next sample from this job, which
+      // may not have been pushed then, so y is formed again from the sample now in place.
+      if (steps[k] > 0)
+        state[k].y = wrap14(state[k].s1 + 4 * slice_input(k, steps[k]));
+
       while (steps[k] < job_start + JOB) begin
         int n;
         int position;

@@ -95,11 +95,14 @@ module elmira_dsm_tb;
   // Clocks
   //
   // The edge counter is stepped in the same statement group that raises clk_core, so every
-  // process woken by that edge reads its number. clk_dfe rises on odd edges.
+  // process woken by that edge reads its number, and the time of that edge with it. clk_dfe
+  // rises on odd edges.
   //
   // While hold_clocks is set, both bench clocks stay low and the edge count stands still.
   real period_ns = 0.9411765;
   int cycle = 0;
+  real cycle_ns = 0.0;
+  real cycle_step_ns = 0.0;
   bit hold_clocks = 1'b0;
 
   initial begin
@@ -111,6 +114,8 @@ module elmira_dsm_tb;
       while (hold_clocks)
         #(period_ns);
       cycle = cycle + 1;
+      cycle_step_ns = $realtime - cycle_ns;
+      cycle_ns = $realtime;
       clk_core = 1'b1;
       clk_dfe = ~clk_dfe;
       #(period_ns / 2.0);
@@ -1591,6 +1596,255 @@ module elmira_dsm_tb;
     check_counters("after the clear");
   endtask
 
+  // Clears meeting an event in the same cycle
+  //
+  // The interface bounds the cycle in which an event reaches a counter and the one in which an
+  // access is performed, but gives neither exactly, so we find them with reads. A read whose
+  // setup phase is sampled just before clk_core edge n shows an event made at edge x exactly when
+  // x - n <= B, for a boundary B that the design fixes. A clear set up at the same distance from
+  // its next edge is performed in the cycle that such a read would be, because both take the one
+  // request path. It therefore meets an event at x - n = B + 1 in its own cycle, acts after one
+  // at B and before one at B + 2.
+  //
+  // Events reach the counters within 16 cycles, so B is at least -16. A boundary found at the top
+  // of the range means that no read missed its event, and fails.
+  localparam int BOUNDARY_LOW = -16;
+  localparam int BOUNDARY_HIGH = 16;
+  localparam real EDGE_MARGIN_NS = 0.1;
+
+  int gap_kept_from = -NEVER;
+  int mismatch_kept_from = -NEVER;
+  int map_kept_from[SLICES] = '{default: -NEVER};
+
+  function automatic int kept_from(counter_t counter);
+    return (counter == COUNT_GAP) ? gap_kept_from : mismatch_kept_from;
+  endfunction
+
+  function automatic bit is_mismatch_edge(int edge_number);
+    int offset;
+    offset = edge_number - burst_e0 - COMPARE_OFFSET;
+    if (!burst_live || offset < 0 || offset % 12 != 0)
+      return 1'b0;
+    return encoder.edge_mismatch(offset / 12);
+  endfunction
+
+  // Events made from one edge to another. Mismatches come from the reference, which knows an
+  // edge once both of its blocks have been pushed, long before its compare.
+  function automatic int count_events(counter_t counter, int from_edge, int to_edge);
+    int total;
+    total = 0;
+    if (counter == COUNT_GAP) begin
+      foreach (counter_events[i])
+        if (counter_events[i].counter == COUNT_GAP && counter_events[i].edge_number >= from_edge
+            && counter_events[i].edge_number <= to_edge)
+          total++;
+    end else begin
+      for (int b = 0; burst_e0 + COMPARE_OFFSET + 12 * b <= to_edge; b++)
+        if (burst_e0 + COMPARE_OFFSET + 12 * b >= from_edge && encoder.edge_mismatch(b))
+          total++;
+    end
+    return total;
+  endfunction
+
+  function automatic logic [31:0] map_up_to(int to_edge);
+    logic [31:0] bits;
+    bits = '0;
+    for (int b = 0; burst_e0 + COMPARE_OFFSET + 12 * b <= to_edge; b++)
+      if (burst_e0 + COMPARE_OFFSET + 12 * b >= map_kept_from[b % SLICES] && encoder.edge_mismatch(b))
+        bits[b % SLICES] = 1'b1;
+    return bits;
+  endfunction
+
+  // Returns on a pclk edge. apb_access started there samples its setup phase two pclk edges
+  // later, and that edge must stand clear of every clk_core edge so that the next one is known.
+  task automatic clean_setup(output int first_edge);
+    real ahead;
+    real fraction;
+    forever begin
+      @(posedge pclk);
+      ahead = ($realtime + 20.0 - cycle_ns) / cycle_step_ns;
+      fraction = ahead - $floor(ahead);
+      first_edge = cycle + int'($floor(ahead)) + 1;
+      if (fraction * cycle_step_ns >= EDGE_MARGIN_NS && (1.0 - fraction) * cycle_step_ns >= EDGE_MARGIN_NS)
+        return;
+    end
+  endtask
+
+  // Searches pclk edges for a setup phase with an event the given number of cycles after its
+  // first clk_core edge. A gap is forced on a DFE edge, and a mismatch is taken where the
+  // reference has one, with at least the given number of others since the counter's last clear.
+  task automatic race_setup(counter_t counter, int offset, int history, output int first_edge);
+    int event_edge;
+    forever begin
+      clean_setup(first_edge);
+      event_edge = first_edge + offset;
+      if (counter == COUNT_GAP) begin
+        if (is_dfe_edge(event_edge) && event_edge > cycle + 2) begin
+          gap_forced[event_edge] = 1'b1;
+          return;
+        end
+      end else if (is_mismatch_edge(event_edge)
+                   && count_events(COUNT_MISMATCH, mismatch_kept_from, event_edge - 1) >= history) begin
+        return;
+      end
+    end
+  endtask
+
+  // Checks where the setup phase fell and waits until every event it can see has been made
+  task automatic settle_access(apb_result_t result, int first_edge, string what);
+    if (result.core_low != first_edge - 1)
+      fail($sformatf("%s: setup phase sampled after edge %0d, placed after edge %0d", what, result.core_low, first_edge - 1));
+    while (cycle <= first_edge + BOUNDARY_HIGH)
+      @(negedge clk_core);
+  endtask
+
+  function automatic string edge_name(int offset);
+    return (offset < 0) ? $sformatf("n-%0d", -offset) : $sformatf("n+%0d", offset);
+  endfunction
+
+  // Bisects the boundary with reads, each with one event at the middle candidate
+  task automatic find_boundary(counter_t counter, output int boundary);
+    bit possible[BOUNDARY_HIGH - BOUNDARY_LOW + 1];
+    int candidates[$];
+    apb_result_t result;
+    logic [11:0] address;
+    string name;
+    address = (counter == COUNT_GAP) ? ADDR_GAP_COUNT : ADDR_MISMATCH_COUNT;
+    name = (counter == COUNT_GAP) ? "GAP_COUNT" : "MISMATCH_COUNT";
+    foreach (possible[i])
+      possible[i] = 1'b1;
+
+    for (int reads = 0; reads < 8; reads++) begin
+      int offset;
+      int first_edge;
+      candidates.delete();
+      foreach (possible[i])
+        if (possible[i])
+          candidates.push_back(BOUNDARY_LOW + i);
+      if (candidates.size() <= 1)
+        break;
+      offset = candidates[candidates.size() / 2];
+      race_setup(counter, offset, 0, first_edge);
+      apb_read(address, result);
+      expect_normal(result, $sformatf("%s boundary read", name));
+      settle_access(result, first_edge, $sformatf("%s boundary read", name));
+      foreach (candidates[i])
+        if (32'(count_events(counter, kept_from(counter), first_edge + candidates[i])) !== result.data)
+          possible[candidates[i] - BOUNDARY_LOW] = 1'b0;
+      $display("%s read set up ahead of edge n = %0d with an event at %s: %0d",
+               name, first_edge, edge_name(offset), result.data);
+    end
+
+    boundary = NEVER;
+    if (candidates.size() != 1 || candidates[0] == BOUNDARY_HIGH)
+      fail($sformatf("%s: no boundary from %0d to %0d fits the reads (%0d left)",
+                     name, BOUNDARY_LOW, BOUNDARY_HIGH - 1, candidates.size()));
+    else
+      boundary = candidates[0];
+    if (boundary != NEVER)
+      $display("%s boundary %0d: a read set up ahead of edge n shows the events made up to edge %s",
+               name, boundary, edge_name(boundary));
+  endtask
+
+  // One clear with one event near it, then a read of the result
+  task automatic race_clear(counter_t counter, bit map, int offset, int boundary);
+    apb_result_t result;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    string name;
+    string timing;
+    string what;
+    int first_edge;
+    int read_edge;
+    int event_edge;
+    int slice;
+    int found;
+    logic [31:0] bits;
+
+    address = map ? ADDR_MISMATCH_MAP : (counter == COUNT_GAP) ? ADDR_GAP_COUNT : ADDR_MISMATCH_COUNT;
+    name = map ? "MISMATCH_MAP" : (counter == COUNT_GAP) ? "GAP_COUNT" : "MISMATCH_COUNT";
+    timing = (offset <= boundary) ? "event first" : (offset == boundary + 1) ? "same cycle" : "clear first";
+
+    // two gaps well ahead, so that a lost clear shows
+    if (counter == COUNT_GAP) begin
+      @(negedge clk_core);
+      gap_forced[is_dfe_edge(cycle + 4) ? cycle + 4 : cycle + 5] = 1'b1;
+      gap_forced[is_dfe_edge(cycle + 8) ? cycle + 8 : cycle + 9] = 1'b1;
+    end
+
+    race_setup(counter, offset, map ? 0 : 2, first_edge);
+    event_edge = first_edge + offset;
+    slice = ((event_edge - burst_e0 - COMPARE_OFFSET) / 12) % SLICES;
+    data = map ? 32'(1) << slice : 32'h0;
+    apb_write(address, data, result);
+    expect_normal(result, $sformatf("%s clear, %s", name, timing));
+    settle_access(result, first_edge, $sformatf("%s clear, %s", name, timing));
+    if (map)
+      add_clear(result.core_low, result.core_high, 4'b1000, data);
+    else
+      add_clear(result.core_low, result.core_high, 4'(1) << counter, '0);
+
+    // what the clear found, and where it leaves the counter
+    if (map) begin
+      bits = map_up_to(first_edge + boundary);
+      found = bits[slice];
+      map_kept_from[slice] = first_edge + boundary + 1;
+    end else begin
+      found = count_events(counter, kept_from(counter), first_edge + boundary);
+      if (found < 2)
+        fail($sformatf("%s clear, %s: only %0d counted before it", name, timing, found));
+      if (counter == COUNT_GAP)
+        gap_kept_from = first_edge + boundary + 1;
+      else
+        mismatch_kept_from = first_edge + boundary + 1;
+    end
+
+    clean_setup(read_edge);
+    apb_read(address, result);
+    expect_normal(result, $sformatf("%s read after a clear", name));
+    settle_access(result, read_edge, $sformatf("%s read after a clear", name));
+    expected = map ? map_up_to(read_edge + boundary) : 32'(count_events(counter, kept_from(counter), read_edge + boundary));
+    what = $sformatf("%s clear set up ahead of edge n = %0d with an event at %s (%s)",
+                     name, first_edge, edge_name(offset), timing);
+    if (map && result.data !== expected)
+      fail($sformatf("%s: read %05h, expected %05h", what, result.data, expected));
+    else if (map)
+      $display("%s: bit %0d was %0d, read %05h", what, slice, found, result.data);
+    else if (result.data !== expected)
+      fail($sformatf("%s: read %0d, expected %0d", what, result.data, expected));
+    else
+      $display("%s: %0d before, read %0d", what, found, result.data);
+  endtask
+
+  // A constant 272 mismatches on 26 of the first 40 edges in the reference, so a mismatch at a
+  // wanted distance from a setup edge turns up within a few hundred cycles.
+  task automatic run_clear_race();
+    int boundary;
+
+    source = SOURCE_CONSTANT;
+    constant_value = 272;
+    start_tx();
+    while (!(burst_live && cycle > burst_e0 + 8))
+      @(negedge clk_core);
+
+    find_boundary(COUNT_GAP, boundary);
+    if (boundary != NEVER)
+      for (int offset = boundary; offset <= boundary + 2; offset++)
+        race_clear(COUNT_GAP, 1'b0, offset, boundary);
+
+    find_boundary(COUNT_MISMATCH, boundary);
+    if (boundary != NEVER)
+      for (int offset = boundary; offset <= boundary + 2; offset++) begin
+        race_clear(COUNT_MISMATCH, 1'b0, offset, boundary);
+        race_clear(COUNT_MISMATCH, 1'b1, offset, boundary);
+      end
+
+    stop_tx();
+    wait_off(30);
+    check_counters("after the clear trials", 1'b0);
+  endtask
+
   initial begin : main
     string test;
     test = "workload";
@@ -1608,6 +1862,7 @@ module elmira_dsm_tb;
       "full_scale": run_full_scale();
       "test_mode": run_test_mode();
       "saturation": run_saturation();
+      "clear_race": run_clear_race();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
