@@ -43,7 +43,10 @@ Serious findings
        controller closes them in its first cycle out of reset.
      - Gate-level simulation from random starts (sign-off ``gatesim``), the four-state run after
        reset, bench run with ``rst_n`` during OFF. Result: ``test=reset_core`` (from random
-       register contents) and the four-state run on the RTL pass; gate-level simulation not run.
+       register contents) and the four-state run on the RTL pass. In run 12 sign-off's
+       ``gatesim`` passed 22 of 22 (every bench run on the synthesized and the final netlist,
+       from three random starts and from all ones), and the four-state run passed on the
+       finished netlist (``runs/fifth_pass.rst``).
    * - R4
      - A ``tx_on`` rise during DRAIN drops a head of the next burst whose length depends on the
        receive slot.
@@ -113,7 +116,10 @@ Minor findings
      - The SRAM drives unknown read data whenever it is not enabled, so one read word cannot
        feed the lanes for four cycles.
      - A 64-bit hold register per output bank.
-     - Gate-level simulation with the SRAM model. Result: not run.
+     - Gate-level simulation with the SRAM model. Result: in run 12 sign-off's ``gatesim``
+       passed 22 of 22 with the kit's SRAM model, which drives unknown read data while a bank is
+       not enabled. The four-state run on the finished netlist, whose failing case is an output
+       bank that never drives its read data, passed too (``runs/fifth_pass.rst``).
    * - M5
      - If the flow's shift constraints fix ``scan_en`` at 1, no clock edge passes the ICG in
        OpenSTA and shift hold behind the gates is never repaired.
@@ -140,7 +146,11 @@ Minor findings
      - Utilization over the core less the keep-out reads 2.6 points above the figure that
        sign-off counts over the whole core.
      - The outline is sized over the whole core.
-     - The floorplan check reports both. Result: not run.
+     - The floorplan check, which reports the utilization over the whole core, keep-out
+       included, as sign-off counts it. Result: run 12's floorplan stage logged 53.0% over the
+       whole core, and the floorplan check on run 12's placed database reads
+       57.1% (limit 62%) and is clean. It runs in CI on every landing. The figure over the core
+       less the keep-out is no longer reported by the check.
    * - M9
      - The output banks' pins lie on a vertical edge and cannot face lane registers on the
        south edge.

@@ -1,0 +1,527 @@
+Integration notes
+=================
+
+``elmira_dsm`` is the band-pass delta-sigma encoder of one transmit chain, handed to the chip
+as a flat hardened partition in ASAP7. It takes DFE words on its west edge, drives the abutting
+RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
+the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
+current layout is run 12 (RTL 2a82cef, flow ea087ae), and every figure below is run 12's
+unless another run is named. Run 12 is not signed off, so some of these figures will change
+(see Open items).
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 213.84 x 213.84 um (45,727.5 um2), origin at its lower left corner (LEF ``FOREIGN elmira_dsm 0 0``)
+   * - Core
+     - 209.52 x 209.52 um (43,898.6 um2), from (2.16, 2.16) to (211.68, 211.68) um
+   * - PLL keep-out
+     - x = 85.536 to 128.304 um, y = 0 to 53.595 um (42.768 x 53.595 um), centred on the south edge
+   * - Input banks
+     - six ``fakeram_256x128`` in a row at y = 127.44 to 211.44 um, from x = 26.244 to 163.168 um,
+       as three pairs whose left bank is MY
+   * - Output banks
+     - ``fakeram_256x64`` at y = 2.16 to 44.16 um, bank A (R0) at x = 64.476 to 81.196 um and bank
+       B (MY) at x = 132.624 to 149.344 um
+
+The block is placed in R0 (N), with the keep-out over the chip's PLL and the south edge against
+the DAC. Its west and east pins are on M4 and its north and south pins on M5, which are those
+layers' preferred directions, so a rotation by 90 degrees would put every pin across its
+tracks. No other orientation has been tried.
+
+The keep-out is a fifth of the die's width and a quarter of its height, with its top edge
+rounded up to half a row above a rail. The flow puts a placement blockage and routing
+blockages on M1 to M7 over it and splits the rows around it. On run 12's finished layout
+(``6_final.def``) no cell, no signal wire and no M1 to M7 supply shape lies inside it, and only
+the VDD and VSS straps on M8 and M9 cross it. Note that run 12's LEF abstract
+(``write_abstract_lef -bloat_occupied_layers``) covers the whole outline on M1 to M9 with
+obstructions, keep-out included, so the chip's tools will see the keep-out as occupied until
+the abstract leaves it open.
+
+Pins
+----
+
+Every pin is a 0.024 x 0.192 um shape at the die edge. The table gives the groups in the order
+in which they follow each other along each edge, with the centres of the first and last pin.
+The full pin order is in the pin order view in ``views/``.
+
+.. list-table:: Pins of run 12
+   :header-rows: 1
+   :widths: 10 44 8 24 14
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - ``dfe_valid``, then ``dfe_data[0]`` to ``dfe_data[319]`` upward
+     - M4
+     - y = 84.636 to 146.076
+     - 0.192
+   * - South, west of bank A
+     - ``dac_valid``, then ``dac_lane[0]`` to ``dac_lane[15]`` eastward (DAC lanes 0 to 7)
+     - M5
+     - x = 42.108 to 57.468
+     - 0.96
+   * - South, beside the keep-out
+     - ``scan_clk``, ``pclk``, ``clk_dfe``, ``clk_core`` eastward, ending about 0.95 um west
+       of the keep-out
+     - M5
+     - x = 81.708 to 84.588
+     - 0.96
+   * - South, east of bank B
+     - ``dac_lane[16]`` to ``dac_lane[31]`` eastward (DAC lanes 8 to 15)
+     - M5
+     - x = 156.348 to 170.748
+     - 0.96
+   * - North
+     - ``rst_n``, ``tx_on``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pready``, ``apb_pslverr``, then ``apb_paddr``, ``apb_pwdata`` and ``apb_prdata``,
+       each from bit 0, eastward
+     - M5
+     - x = 165.228 to 197.100
+     - 0.384
+   * - East
+     - ``test_mode``, ``scan_en``, then ``scan_in`` and ``scan_out``, each from bit 0, upward
+     - M4
+     - y = 90.588 to 122.268
+     - 0.96
+
+Sign-off drives every input from a ``BUFx4_ASAP7_75t_L`` and loads every output with 3 fF,
+so the chip's drivers and loads should be no weaker and no larger.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and its supply pins are the M8 and M9 straps. The
+grid is built by ``flow/pdn.tcl``.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD to VSS space (um)
+     - Pitch (um)
+     - Extent
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     -
+     - 0.54
+     - every row, none in the keep-out
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - core, clear of the keep-out
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - core, clear of the keep-out
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.8
+     - core, clear of the keep-out
+   * - M8
+     - horizontal
+     - 1.8
+     - 1.2
+     - 10.8
+     - whole die, keep-out included, to the boundary
+   * - M9
+     - vertical
+     - 1.8
+     - 1.2
+     - 10.8
+     - whole die, keep-out included, to the boundary
+
+The M9 straps are at x = 2.26 + 10.8 i um (VSS) and x = 5.26 + 10.8 i um (VDD), 20 of each.
+The SRAMs' M4 supply bars are joined from the M5 straps that cross them.
+
+The IR figures assume that the chip feeds the M9 straps from a bump array of 43.2 um pitch (four
+M9 pitches), with a bump on every fourth strap of each net. Sign-off takes each bump as one
+ideal source on M9 at its strap's centre line, at these die coordinates:
+
+.. list-table:: Supply points of the IR analysis
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Points
+   * - VDD
+     - 6.16 + 43.2 i, i = 0 to 4
+     - 23.76 + 43.2 j, j = 0 to 4
+     - 25
+   * - VSS
+     - 24.76 + 43.2 i, i = 0 to 4
+     - 45.36 + 43.2 j, j = 0 to 3
+     - 20
+
+Two of these points lie over the keep-out, VDD at (92.56, 23.76) and VSS at (111.16, 45.36),
+on the straps that cross the PLL. A chip whose bumps feed the block at fewer or other points
+does not have the IR drop given here.
+
+Sign-off holds this level to the specification's 3% of the supply per rail, counted from those
+points. Run 12 reads 2.68% on VDD (18.8 mV) and 2.20% on VSS (15.4 mV), with the workload's
+activity and 4 mW per input bank and 2.5 mW per output bank. The drop of the chip's own grid,
+bumps and package adds to this. If the chip keeps 3% for the whole path, run 12 leaves it
+0.32 points (about 2.2 mV) on VDD and 0.80 points (about 5.6 mV) on VSS. Sign-off's power on
+the workload is 146.5 mW. With every region gated the standard cells take 1.39 mW against
+89.0 mW at full load.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Frequency
+     - Source and relation
+   * - ``clk_core``
+     - 1062.5 MHz
+     - Transmit PLL, period 941.18 ps
+   * - ``clk_dfe``
+     - 531.25 MHz
+     - The same PLL divided by two. Its rising edges coincide with every other rising edge of
+       ``clk_core``, and the paths between the two are timed as synchronous
+   * - ``pclk``
+     - 100 MHz
+     - APB clock, asynchronous to both
+   * - ``scan_clk``
+     - 100 MHz
+     - Scan shift only, selected in place of every functional clock by ``test_mode``
+
+The constraints give every clock a setup uncertainty of 3% of its period and a hold uncertainty
+of 8 ps.
+
+``clk_dfe`` must reach its pin with its rising edges on rising edges of ``clk_core`` at that
+clock's pin. The constraints time the two with no offset at the pins, so any phase error that
+the chip leaves there comes out of the paths from the capture registers (``clk_dfe``) into the
+gearbox (``clk_core``). On run 12's finished layout, with the flow's extraction, those paths
+have 33.9 ps of setup slack at SS and 5.3 ps of hold slack at FF. ``clk_dfe`` may therefore
+arrive at most about 34 ps after ``clk_core`` and about 5 ps before it. Either parity of the
+``clk_core`` edges works, because a burst takes its first word at the first DFE edge at or
+after the end of WAKE.
+
+Each functional clock passes a clock mux (``u_clkmux_core``, ``u_clkmux_dfe``,
+``u_clkmux_apb``) that selects ``scan_clk`` while ``test_mode`` is high. Behind the muxes the
+``clk_core`` trunk feeds five regional gates and the ``clk_dfe`` branch one. The gate
+controller, the APB registers and the gate enable registers hang on ungated branches.
+
+For the chip's balancing, the trunk report (``make check-trunk`` on run 12's finished layout,
+extracted, late arrivals with the 5% derate) gives the clock arrival at every register and SRAM
+clock pin. The last column is the mean arrival, midway between early and late, over the
+registers of each clock. The port budgets below count from it, and we read it off the same
+layout in an OpenROAD session with the flow's extraction.
+
+.. list-table:: Clock arrival, run 12 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+     - Mean, SS / FF
+   * - ``clk_core``
+     - 328.2
+     - 435.8
+     - 225.2
+     - 319.8
+     - 329.1 / 224.8
+   * - ``clk_dfe``
+     - 377.0
+     - 537.0
+     - 261.1
+     - 396.0
+     - 359.3 / 251.1
+   * - ``pclk``
+     -
+     -
+     -
+     -
+     - 167.0 / 115.8
+
+These figures do not yet meet the block's own targets of 350 ps insertion and 80 ps skew in each
+domain. ``clk_core`` misses insertion at SS and skew at both corners, and ``clk_dfe`` misses
+both at both corners. The ``clk_dfe`` latest figures come from two capture registers placed
+130 um from the others (``u_capture/word_valid`` and ``u_capture/toggle``). The Liberty views
+carry the block's clock tree paths for the chip's timing. ``pclk`` is asynchronous to the other
+two and needs no balancing against them.
+
+Ports
+-----
+
+Every clocked budget counts from the mean arrival of its clock at the block's registers (table
+above), not from the clock pin. The chip's launching and capturing registers should be balanced to that
+arrival.
+
+.. list-table:: Port budgets (``constraints/func.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+   :widths: 30 10 14 22 24
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget, max
+     - Budget, min
+   * - ``dfe_data``, ``dfe_valid``
+     - west
+     - ``clk_dfe``
+     - input delay 850 ps
+     - input delay 0
+   * - ``tx_on``
+     - north
+     - ``clk_core``
+     - input delay 470 ps
+     - input delay 0
+   * - ``dac_lane``, ``dac_valid``
+     - south
+     - ``clk_core``
+     - output delay 330 ps
+     - output delay 0
+   * - APB inputs
+     - north
+     - ``pclk``
+     - input delay 5 ns
+     - input delay 0
+   * - APB outputs
+     - north
+     - ``pclk``
+     - output delay 5 ns
+     - output delay 0
+   * - ``scan_in``, ``scan_out``, ``scan_clk`` in ``func``
+     - east, south
+     - ``clk_core``
+     - 300 ps
+     - 0
+   * - Every port in ``shift``
+     -
+     - ``scan_clk``
+     - 2 ns
+     - 0
+   * - ``rst_n``, ``presetn``
+     - north
+     - asynchronous
+     - 900 ps from the pin to the reset synchronizers
+     -
+
+The sign-off limits (``[[timing.port]]`` in the sign-off configuration) hold the constraints to
+these budgets. The scan ports have no budget in the specification, so in ``func`` they are
+timed against ``clk_core`` like the DAC lanes, and in ``shift`` every port gets a fifth of the
+scan period. In run 12 setup is met at every port in both modes and at both corners. One
+``shift`` hold path from ``scan_in[3]`` misses by 0.4 ps at SS.
+
+DAC abutment
+~~~~~~~~~~~~
+
+The DAC abuts the south edge and takes one 32-bit word on every ``clk_core`` cycle, lane ``i``
+on ``dac_lane[2*i+1:2*i]``, the earliest sample on lane 0. Lanes 0 to 7 leave west of the
+keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must provide:
+
+* Capture registers on the rising edge of ``clk_core`` from the same PLL, balanced to the
+  block's mean ``clk_core`` arrival (329.1 ps at SS and 224.8 ps at FF in run 12).
+* A setup time, plus its wire from the pin, of at most 330 ps and no hold time beyond 0 ps,
+  both counted from that arrival.
+* At most 3 fF of load on each pin, with its input pins on M5 facing the block's at the same
+  x positions.
+* Acceptance of the idle code ``32'h9999_9999`` while ``dac_valid`` is low, which the DAC turns
+  into an 8.5 GHz tone outside the band.
+
+In run 12 the registers of ``dac_lane[31:16]`` see ``clk_core`` about 66 ps after those of
+``dac_lane[15:0]``, so the east lanes switch later than the west ones. Timing at the pins
+holds, but sign-off's check of port registers against their clock's mean fails
+(``dac_lane[22]`` at 67.1 ps against 47.1 ps).
+
+Transmit gating
+---------------
+
+``tx_on`` is a level on ``clk_core``, sampled at every rising edge. We call ``t0`` the edge at
+which it is first sampled high, and ``t1`` the first edge in RUN at which it is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edge
+   * - WAKE, the regional clocks start, DFE words are dropped
+     - ``t0 + 1`` to ``t0 + 7`` (W = 8)
+   * - First accepted DFE word ``e0``
+     - ``t0 + 8`` or ``t0 + 9``, the first DFE edge at or after ``t0 + 8``
+   * - First DAC word, ``dac_valid`` rises
+     - ``e0 + 246`` (latency L)
+   * - DRAIN starts, zeros enter the stream
+     - ``t1``
+   * - ``dac_valid`` falls, lanes idle, clocks gated
+     - ``t1 + 247`` (N)
+
+The DFE therefore has to deliver real words from ``e0`` on, and a DFE word at an edge from
+``t1`` on is not used. A ``tx_on`` rise during DRAIN cancels the gate-off. The block goes
+through WAKE again and takes words from the first DFE edge at or after the rise plus 8 edges,
+so the head lost at a restart is 8 or 9 cycles whatever the length of the receive slot.
+``dac_valid`` stays high throughout. For example, ``tx_on`` sampled high at edge 101 and low
+at edge 1001 takes its first word at edge 110 and shows it after edge 356, and ``dac_valid``
+falls at edge 1248.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released inside the block through two-flop
+synchronizers, so the chip needs no synchronous release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n``
+     - ``presetn``
+   * - Minimum width
+     - 8 ``clk_core`` cycles (7.53 ns, four ``clk_dfe`` cycles)
+     - 2 ``pclk`` cycles
+   * - Resets
+     - The ``clk_core`` and ``clk_dfe`` logic. A burst in progress is lost, the lanes are idle
+       and ``dac_valid`` low from the second edge after the fall, DFE words are ignored, and
+       every APB access ends with ``apb_pslverr``. The counters and the map keep their values
+     - The APB logic on both sides of the handshake, counters and map included. Transmit
+       goes on unchanged
+   * - First access after
+     - ``tx_on`` is looked at from the second edge after the first DFE edge with ``rst_n``
+       high. An APB access that starts within four ``pclk`` cycles of the rise may end
+       normally or with ``apb_pslverr`` and no effect, and a later one ends normally
+     - The APB logic samples its inputs from the third ``pclk`` edge with ``presetn`` high
+       (P3). An access phase held at P3 ends at P4 with ``apb_pslverr``, and a setup phase
+       sampled at P3 or later starts a normal access
+
+The interface specification (sections Resets and Transfers) gives every case of an access in
+flight at either reset.
+
+Scan
+----
+
+The flow stitches 16 chains after placement, each inside one region and one clock branch, so no
+lockup latch is needed. For shift, ``test_mode`` and ``scan_en`` are held high, the functional
+clocks low and both resets high, and ``scan_clk`` runs at 100 MHz. ``scan_en`` also drives the
+test enable of the six regional gates, so every region gets ``scan_clk``. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. Every scan flop (``SDFH``) passes its scan input on inverted,
+so a chain of odd length gives its pattern back inverted.
+
+.. list-table:: Chains of run 12
+   :header-rows: 1
+
+   * - Chain
+     - Region
+     - Clock branch
+     - Flops
+     - Output inverted
+   * - 0
+     - C
+     - ``clk_core``, ungated (gate controller)
+     - 148
+     - no
+   * - 1
+     - S0
+     - gate S0
+     - 1,209
+     - yes
+   * - 2 to 4
+     - S0
+     - gate S0
+     - 1,210 each
+     - no
+   * - 5 to 7
+     - S2
+     - gate S2
+     - 1,613 each
+     - yes
+   * - 8, 9
+     - S1
+     - gate S1
+     - 1,401 each
+     - yes
+   * - 10
+     - S1
+     - gate S1
+     - 1,402
+     - no
+   * - 11
+     - C
+     - ``pclk`` (APB registers)
+     - 62
+     - no
+   * - 12
+     - D
+     - gate D (``clk_dfe``)
+     - 322
+     - no
+   * - 13
+     - O
+     - gate O
+     - 331
+     - yes
+   * - 14
+     - T
+     - ``clk_core``, ungated (gate enable registers)
+     - 6
+     - no
+   * - 15
+     - I
+     - gate I
+     - 938
+     - no
+
+That is 15,689 flops, and the longest chain has 1,613. The scan flush on run 12's finished
+layout shifted a pattern through every chain and checked 1,536 bits (96 a chain) with no
+mismatch. The reset synchronizers use asynchronous flops and are not in any chain.
+
+Sign-off times the shift only, with ``scan_en`` held at 1 and a 2 ns budget on every port.
+Capture (``scan_en`` low with ``test_mode`` high) is not a timed mode, and the repository holds
+no test patterns.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into the flow's results folder: the GDS (``6_final.gds``), the
+LEF abstract (``elmira_dsm.lef``), Liberty views at SS, FF and TT (``elmira_dsm_SS.lib`` and so
+on), the netlists with and without supply pins, and the SPEF of the flow's extraction. The
+constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the trunk report
+(``make check-trunk``) lists each regional gate's clock arrival. The platform has no layout for
+the SRAMs, so the GDS holds the eight ``fakeram`` instances as empty cells. The SRAMs also have
+only a typical timing view, which the constraints derate by 10% instead of 5%, so every figure
+on an SRAM path is an estimate.
+
+Open items
+----------
+
+The block is not signed off. These items stand open on run 12 (``signoff/pending`` and
+``runs/fifth_pass.rst``):
+
+* Hold misses of at most 14.4 ps at FF on three endpoints in ``func`` and ``shift``
+  (``u_collect`` into ``u_outbanks``) and of 0.4 ps at SS on the ``scan_in[3]`` path.
+* Slew over 0.32 ns on seven pins at SS (worst 0.363 ns) and on one at TT and FF.
+* Port registers too far from their clock's mean arrival, 19 of 62 for ``clk_core`` (the east
+  DAC lanes) and ``u_capture/word_valid`` for ``clk_dfe``.
+* Insertion and skew over the 350 ps and 80 ps targets, as in the clock table. The clock
+  figures given to the chip will change when these are fixed.
+* A second post-route ECO round, which moves regional tree buffers and repairs hold and slew
+  with margins, has not finished, so it has no layout and no sign-off.
+* The LEF abstract obstructs the keep-out on every layer.
