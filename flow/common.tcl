@@ -187,3 +187,49 @@ proc take_up_wire {net} {
         odb::dbWire_destroy $wire
     }
 }
+
+# Registers of region D that global placement pulled out of the region's column go back into
+# it, at the nearest point. The word_valid and toggle registers, which feed the core side, were
+# placed 130 um away and made the latest clk_dfe sinks.
+proc gather_region {name} {
+    set block [ord::get_db_block]
+    lassign [[odb::dbStringProperty_find $block region_$name] getValue] x0 y0 x1 y1
+    set moved 0
+    foreach inst [$block getInsts] {
+        set property [odb::dbStringProperty_find $inst region]
+        if {$property eq "NULL" || [$property getValue] ne $name} continue
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [$box xMin]]
+        set y [ord::dbu_to_microns [$box yMin]]
+        set width [ord::dbu_to_microns [$box getDX]]
+        set height [ord::dbu_to_microns [$box getDY]]
+        set inside_x [expr {min(max($x, $x0), $x1 - $width)}]
+        set inside_y [expr {min(max($y, $y0), $y1 - $height)}]
+        if {abs($inside_x - $x) + abs($inside_y - $y) < 1.0} continue
+        $inst setLocation [ord::microns_to_dbu $inside_x] [ord::microns_to_dbu $inside_y]
+        incr moved
+    }
+    utl::info FLW 16 "$moved region $name registers moved into the region"
+}
+
+# The trunk's non-default rule comes off for global routing and repair, and goes back on for
+# detailed routing: incremental routing during repair stopped with GRT-0228 (an edge usage of
+# 65535) on a database whose trunk carried the rule.
+proc take_off_rules {} {
+    set ruled_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend ruled_nets [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $ruled_nets
+}
+proc put_back_rules {ruled_nets} {
+    foreach entry $ruled_nets {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+}

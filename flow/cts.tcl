@@ -1,4 +1,4 @@
-# Clock tree: the planned trunk, the regional gates on it and the regional trees
+# Clock distribution: the trunk, the regional gates on it and the regional trees, drawn by script
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 3_place
@@ -6,37 +6,46 @@ set_parasitic_model
 set_dont_use $dont_use
 read_mode func
 set block [ord::get_db_block]
+if {[info exists ::env(CTS_TRIAL)]} {
+    gather_region D
+    detailed_placement
+}
 
 proc inst_location {inst} {
     set box [$inst getBBox]
     return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-proc sink_centroid {net} {
+proc centroid {points} {
     set x 0.0
     set y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [inst_location [$iterm getInst]] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-        incr count
+    foreach point $points {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
     }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 proc clock_net_of {name pin} {
     return [[[[ord::get_db_block] findInst $name] findITerm $pin] getNet]
 }
-# A trunk buffer between a net and some of its loads. The new net is named after the buffer
-# with _clock added, since a Verilog netlist cannot hold a net and a cell of one name.
-proc trunk_buffer {net loads location name} {
-    global trunk_buffer_cell
-    if {![llength $loads]} {
-        utl::error FLW 71 "$name has no loads"
+proc loads_of {net {except {}}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $except} continue
+        lappend loads $iterm
     }
+    return $loads
+}
+# sinks as {iterm x y}
+proc sink_points {loads} {
+    return [lmap iterm $loads {concat [list $iterm] [inst_location [$iterm getInst]]}]
+}
+
+# A clock buffer between a net and some of its loads. The new net is named after the buffer
+# with _clock added, since a Verilog netlist cannot hold a net and a cell of one name.
+proc clock_buffer {net loads location name master} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach iterm $loads {
@@ -48,32 +57,26 @@ proc trunk_buffer {net loads location name} {
     lassign $location x y
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
-    return [$inst findITerm A]
-}
-proc loads_of {net {except {}}} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] in $except} continue
-        lappend loads $iterm
-    }
-    return $loads
+    return $inst
 }
 
 # trunk geometry
-# The trunk climbs the column west of the keep-out from the clock entry to its centre in the
-# middle band, which is the middle of region S1's west edge.
+# Every branch leaves its clock entry at the south edge, climbs the column west of the
+# keep-out and turns towards its gate at the gate's height.
 foreach blockage [$block getBlockages] {
     set keepout [$blockage getBBox]
 }
-set trunk_x [expr {[ord::dbu_to_microns [$keepout xMin]] - 2.16}]
+set keepout_x0 [ord::dbu_to_microns [$keepout xMin]]
+set keepout_x1 [ord::dbu_to_microns [$keepout xMax]]
+set keepout_y1 [ord::dbu_to_microns [$keepout yMax]]
+set trunk_x [expr {$keepout_x0 - 2.16}]
 set entry_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2.5}]
-lassign [[odb::dbStringProperty_find $block region_S1] getValue] band_x0 band_y0 band_x1 band_y1
-set centre_y [expr {($band_y0 + $band_y1) / 2}]
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
+set trunk_segment 75.0
 
 # SRAM clock pins
-# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
-# registers, so they leave the clock nets now and join the register tree afterwards.
+# They leave the clock nets now and join their region's tree at the leaf level afterwards:
+# on a leaf with flops, the 25 fF clock pin made the SRAM the latest sink.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -84,7 +87,7 @@ foreach inst [$block getInsts] {
 
 # clock muxes at their ports
 # Each mux and its select inverter sit on the pin, so that the port drives no wire and the
-# mux drives only the trunk entry beside it.
+# mux drives only the entry buffer beside it.
 foreach {port mux} {clk_core u_clkmux_core clk_dfe u_clkmux_dfe pclk u_clkmux_apb} {
     set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
@@ -93,18 +96,55 @@ foreach {port mux} {clk_core u_clkmux_core clk_dfe u_clkmux_dfe pclk u_clkmux_ap
     place_inst -name $mux.u_select_inverter -location [list $x [expr {$y + 1.0}]] -status PLACED
     dict set port_x $port $x
 }
-
-# regional gates and their enable registers
-# Each gate goes to the centroid of its registers, and its enable register beside it, so the
-# enable reaches the gate over a few microns and is timed against the gate's early clock.
 set core_clock [clock_net_of u_clkmux_core.u_mux Y]
 set dfe_clock [clock_net_of u_clkmux_dfe.u_mux Y]
+set apb_clock [clock_net_of u_clkmux_apb.u_mux Y]
+
+# Root of a tree: the point above the keep-out's top edge that gives the shortest longest path
+# from the clock entry up the trunk column and on to the registers, nearest their centroid
+# among equals. A gate at its registers' centroid sent the clock past its nearer registers and
+# back to them: region S2's registers east of the keep-out saw it after 280 um of wire, where
+# 150 um reach them.
+proc tree_root {points} {
+    global trunk_x entry_y keepout_y1 port_x
+    lassign [centroid $points] centre_x centre_y
+    set extremes {}
+    foreach {a b} {1 1 1 -1 -1 1 -1 -1} {
+        lappend extremes [tcl::mathfunc::max {*}[lmap point $points {
+            expr {$a * [lindex $point 1] + $b * [lindex $point 2]}
+        }]] $a $b
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set start_x [dict get $port_x clk_core]
+    set best ""
+    set best_cost 1e9
+    for {set x [lindex $xs 0]} {$x <= [lindex $xs end]} {set x [expr {$x + 2.0}]} {
+        for {set y [expr {max([lindex $ys 0], $keepout_y1 + 1.0)}]} {$y <= max([lindex $ys end], $keepout_y1 + 1.0)} \
+                {set y [expr {$y + 2.0}]} {
+            set reach 0.0
+            foreach {extreme a b} $extremes {
+                set reach [expr {max($reach, $extreme - $a * $x - $b * $y)}]
+            }
+            set trunk [expr {abs($start_x - $trunk_x) + abs($y - $entry_y) + abs($x - $trunk_x)}]
+            set cost [expr {$trunk + $reach + 0.05 * (abs($x - $centre_x) + abs($y - $centre_y))}]
+            if {$cost < $best_cost} {
+                set best [list $x $y]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+# regional gates and their enable registers
+# Each gate stands at its tree's root, and its enable register beside it.
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} continue
     regexp {^u_gate_([a-z0-9]+)} [$inst getName] -> region
     set gated [[$inst findITerm GCLK] getNet]
-    lassign [sink_centroid $gated] x y
+    lassign [tree_root [sink_points [loads_of $gated]]] x y
     set enable [enable_cells $inst]
     place_inst -name [$inst getName] -location [list $x $y] -status PLACED
     set offset 1.5
@@ -115,55 +155,266 @@ foreach inst [$block getInsts] {
     lappend gates [list $region $inst $x $y $gated $enable]
 }
 
-# trunk taps: one for each gate, one for each enable register and one for the ungated
-# control branch. An enable register gets a tap of its own beside it, which the branch
-# balance below delays to the regional latency, so the register is clocked with the others.
-set trunk_nets {}
-set tap_pins {}
-set taps {}
+# trunk branches
+# A branch has a driver of its own beside the entry and repeaters every trunk segment or less
+# along its path; the last segment ends on its loads.
+proc trunk_branch {source loads target name} {
+    global trunk_x entry_y trunk_segment trunk_buffer_cell
+    set start_x [lindex [inst_location [[$source getFirstOutput] getInst]] 0]
+    lassign $target x y
+    set corners [list [list $start_x [expr {$entry_y + 2.0}]] [list $trunk_x [expr {$entry_y + 2.0}]] \
+        [list $trunk_x $y] [list $x $y]]
+    set length 0.0
+    set lengths {0.0}
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        lappend lengths $length
+    }
+    set stages [expr {max(1, int(ceil($length / $trunk_segment)))}]
+    set net $source
+    set buffers {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set distance [expr {$length * $stage / $stages}]
+        set index 0
+        while {[lindex $lengths [expr {$index + 1}]] < $distance} {
+            incr index
+        }
+        lassign [lindex $corners $index] x0 y0
+        lassign [lindex $corners [expr {$index + 1}]] x1 y1
+        set span [expr {[lindex $lengths [expr {$index + 1}]] - [lindex $lengths $index]}]
+        set part [expr {$span > 0 ? ($distance - [lindex $lengths $index]) / $span : 0.0}]
+        set location [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+        set inst [clock_buffer $net {} $location ${name}_$stage $trunk_buffer_cell]
+        set net [[$inst findITerm Y] getNet]
+        lappend buffers $inst
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    utl::info FLW 70 [format "%s: %.1f um, %d buffers" $name $length $stages]
+    return $buffers
+}
+
+set entry_core [clock_buffer $core_clock [loads_of $core_clock] \
+    [list [dict get $port_x clk_core] $entry_y] clock_trunk_entry $trunk_buffer_cell]
+set entry_dfe [clock_buffer $dfe_clock [loads_of $dfe_clock] \
+    [list [dict get $port_x clk_dfe] $entry_y] clock_dfe_entry $trunk_buffer_cell]
+set core_trunk [[$entry_core findITerm Y] getNet]
+set dfe_trunk [[$entry_dfe findITerm Y] getNet]
+
+# The ungated control branch (gate controller, APB core side and the clk_core reset
+# synchronizer) and the clk_dfe reset synchronizer's branch end on the roots of their trees.
+set gate_cells [concat [lmap gate $gates {lindex $gate 1}] [lmap gate $gates {lindex [lindex $gate 5] end}]]
+set control_loads [loads_of $core_trunk $gate_cells]
+set sync_loads [loads_of $dfe_trunk $gate_cells]
+
+# Each enable register is clocked from a tap beside its gate, off the gate's branch, and the
+# branch balance delays the tap to the regional latency, so the register is clocked with the
+# others. Gate D's enable register is a clk_core register beside a clk_dfe gate, so it gets a
+# clk_core branch of its own.
+set branches [dict create]
+set branch_sinks [dict create]
+set roots [dict create]
 foreach gate $gates {
     lassign $gate region inst x y gated enable
-    set gate_clock [$inst findITerm CLK]
-    set tap_input [trunk_buffer [$gate_clock getNet] [list $gate_clock] [list [expr {$x - 1.5}] $y] clock_tap_$region]
-    if {$region ne "d"} {
-        lappend tap_pins $tap_input
-        lappend taps [$tap_input getInst]
-    }
     set register_clock [[lindex $enable end] findITerm CLK]
-    set tap_input [trunk_buffer $core_clock [list $register_clock] [list [expr {$x + 3.0}] $y] clock_tap_${region}_enable]
-    lappend tap_pins $tap_input
-    lappend taps [$tap_input getInst]
-    lappend trunk_nets clock_tap_${region}_clock clock_tap_${region}_enable_clock
+    set target [list [expr {$x - 1.5}] $y]
+    set name [string toupper $region]
+    if {$region eq "d"} {
+        dict set branches D [trunk_branch $dfe_trunk [list [$inst findITerm CLK]] $target clock_branch_d]
+        dict set branches ED [trunk_branch $core_trunk [list $register_clock] $target clock_branch_d_enable]
+    } else {
+        set buffers [trunk_branch $core_trunk [list [$inst findITerm CLK] $register_clock] $target clock_branch_$region]
+        dict set branches $name $buffers
+        set tap [clock_buffer [[[lindex $buffers end] findITerm Y] getNet] [list $register_clock] \
+            [list [expr {$x + 3.0}] $y] clock_tap_${region}_enable $trunk_buffer_cell]
+        dict set branches E$name [list $tap]
+    }
+    dict set branch_sinks E$name [list [list [[lindex $enable end] getName] CLK]]
+    dict set roots $name [list $gated [list $x $y]]
 }
-lassign [sink_centroid $core_clock] x y
-lappend tap_pins [trunk_buffer $core_clock [loads_of $core_clock $taps] [list $x $y] clock_tap_control]
-
-# trunk centre and entry for clk_core, entry for clk_dfe
-set centre_pin [trunk_buffer $core_clock $tap_pins [list $trunk_x $centre_y] clock_trunk_centre]
-trunk_buffer $core_clock [list $centre_pin] [list [dict get $port_x clk_core] $entry_y] clock_trunk_entry
-trunk_buffer $dfe_clock [loads_of $dfe_clock] [list [dict get $port_x clk_dfe] $entry_y] clock_dfe_entry
-lappend trunk_nets clock_trunk_centre_clock clock_trunk_entry_clock clock_dfe_entry_clock \
-    [$core_clock getName] [$dfe_clock getName]
-utl::info FLW 70 "trunk: [llength $tap_pins] taps on clk_core, gate D on clk_dfe"
-
-# The clk_dfe reset synchronizer hangs on the clk_dfe entry buffer, ahead of gate D. It gets a
-# tap of its own at its flops' centre, which the branch balance below delays like any branch:
-# on the entry buffer it was clocked 229 ps before the other clk_dfe registers.
-set dfe_entry_net [clock_net_of clock_dfe_entry Y]
-set sync_loads [loads_of $dfe_entry_net [list [$block findInst clock_tap_d]]]
-set sync_x 0.0
-set sync_y 0.0
-foreach iterm $sync_loads {
-    lassign [inst_location [$iterm getInst]] lx ly
-    set sync_x [expr {$sync_x + $lx / [llength $sync_loads]}]
-    set sync_y [expr {$sync_y + $ly / [llength $sync_loads]}]
+foreach {name source loads} [list C $core_trunk $control_loads F $dfe_trunk $sync_loads] {
+    set target [tree_root [sink_points $loads]]
+    set buffers [trunk_branch $source $loads $target clock_branch_[string tolower $name]]
+    dict set branches $name $buffers
+    dict set roots $name [list [[[lindex $buffers end] findITerm Y] getNet] $target]
 }
-trunk_buffer $dfe_entry_net $sync_loads [list $sync_x $sync_y] clock_tap_dfe_sync
-lappend trunk_nets clock_tap_dfe_sync_clock
 
-# The trunk routes at the default width with double spacing on every layer. No layer's width
-# table (LEF58_WIDTHTABLE) holds twice the default width, and the next legal width on M6 and
-# M7, 0.16 um, left rectangle-only markers that the router did not mend.
+# pclk: one branch to the APB registers' tree root
+set apb_loads [loads_of $apb_clock]
+set target [tree_root [sink_points $apb_loads]]
+set buffers [trunk_branch $apb_clock $apb_loads $target clock_branch_apb]
+dict set roots A [list [[[lindex $buffers end] findITerm Y] getNet] $target]
+
+# regional trees
+# Every tree has the same number of buffer levels, root beside its gate or branch end, leaves
+# of at most leaf_size registers. Each level splits its registers into equal counts across the
+# longer side of their box and places a buffer at the middle of each part's box.
+set tree_levels [expr {[info exists ::env(CTS_TREE_LEVELS)] ? $::env(CTS_TREE_LEVELS) : 3}]
+set leaf_size [expr {[info exists ::env(CTS_LEAF_SIZE)] ? $::env(CTS_LEAF_SIZE) : 40}]
+set tree_cells [lrange {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} 0 [expr {$tree_levels - 2}]]
+lappend tree_cells BUFx12f_ASAP7_75t_SL
+set leaf_cell [lindex $tree_cells end]
+
+proc split_points {points parts} {
+    global keepout_x0 keepout_x1 keepout_y1
+    set count [llength $points]
+    if {$parts <= 1 || $count <= 1} {
+        return [list $points]
+    }
+    # Registers on both sides of the keep-out go to different parts first: a buffer between
+    # them would stand in the keep-out and its wires would run round it.
+    set middle [expr {($keepout_x0 + $keepout_x1) / 2}]
+    set west 0
+    set east {}
+    set rest {}
+    foreach point $points {
+        lassign $point iterm x y
+        if {$x > $middle} {
+            lappend east $point
+        } else {
+            lappend rest $point
+        }
+        if {$y < $keepout_y1 + 5.0 && $x < $keepout_x0} {
+            set west 1
+        }
+    }
+    set straddles 0
+    if {$west} {
+        foreach point $east {
+            if {[lindex $point 2] < $keepout_y1 + 5.0 && [lindex $point 1] > $keepout_x1} {
+                set straddles 1
+                break
+            }
+        }
+    }
+    if {$straddles} {
+        set first [expr {max(1, min($parts - 1, int(round($parts * double([llength $east]) / $count))))}]
+        return [concat [split_points $east $first] [split_points $rest [expr {$parts - $first}]]]
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set first [expr {$parts / 2}]
+    set cut [expr {max(1, min($count - 1, int(round($count * double($first) / $parts))))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+proc box_middle {points} {
+    global keepout_x0 keepout_x1 keepout_y1
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
+        set y [expr {$keepout_y1 + 1.0}]
+    }
+    return [list $x $y]
+}
+# An edge longer than the trunk segment gets repeaters on its way, across first where it starts
+# above the keep-out and down first elsewhere.
+proc tree_edge {input location name} {
+    global trunk_segment trunk_buffer_cell keepout_x0 keepout_x1 keepout_y1
+    lassign [inst_location [[$input getFirstOutput] getInst]] x0 y0
+    lassign $location x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / $trunk_segment)) - 1}]
+    set corner [expr {$y0 >= $keepout_y1 ? [list $x1 $y0] : [list $x0 $y1]}]
+    set first [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$length * $stage / ($stages + 1)}]
+        if {$distance <= $first} {
+            set part [expr {$first > 0 ? $distance / $first : 0.0}]
+            set x [expr {$x0 + $part * ([lindex $corner 0] - $x0)}]
+            set y [expr {$y0 + $part * ([lindex $corner 1] - $y0)}]
+        } else {
+            set part [expr {($distance - $first) / ($length - $first)}]
+            set x [expr {[lindex $corner 0] + $part * ($x1 - [lindex $corner 0])}]
+            set y [expr {[lindex $corner 1] + $part * ($y1 - [lindex $corner 1])}]
+        }
+        if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
+            set y [expr {$keepout_y1 + 1.0}]
+        }
+        set inst [clock_buffer $input {} [list $x $y] ${name}_repeater_$stage $trunk_buffer_cell]
+        set input [[$inst findITerm Y] getNet]
+    }
+    return $input
+}
+proc tree_node {points level input location name branch} {
+    global tree_levels leaf_size tree_cells tree_nodes tree_leaves
+    set cell [lindex $tree_cells $level]
+    set input [tree_edge $input $location $name]
+    if {$level == $tree_levels - 1} {
+        set inst [clock_buffer $input [lmap point $points {lindex $point 0}] $location $name $cell]
+        dict lappend tree_leaves $branch $inst
+        return
+    }
+    set inst [clock_buffer $input {} $location $name $cell]
+    dict lappend tree_nodes $branch [list $level $inst]
+    set net [[$inst findITerm Y] getNet]
+    set below [expr {$tree_levels - 1 - $level}]
+    set leaves [expr {ceil(double([llength $points]) / $leaf_size)}]
+    set parts [expr {max(1, min([llength $points], int(ceil(pow($leaves, 1.0 / $below) - 1e-6))))}]
+    set index 0
+    foreach part [split_points $points $parts] {
+        tree_node $part [expr {$level + 1}] $net [box_middle $part] ${name}_$index $branch
+        incr index
+    }
+}
+
+set tree_nodes [dict create]
+set tree_leaves [dict create]
+dict for {name root} $roots {
+    lassign $root net location
+    set points [sink_points [loads_of $net]]
+    dict set branch_sinks $name [lmap point $points {
+        set iterm [lindex $point 0]
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    tree_node $points 0 $net $location clock_tree_[string tolower $name] $name
+    utl::info FLW 75 [format "tree %s: %d registers" $name [llength $points]]
+}
+
+# SRAMs hang on their region's tree at the leaf level, each on a leaf buffer of its own beside
+# its clock pin, driven by the nearest buffer of the level above the leaves.
+set sram_index 0
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    set branch ""
+    dict for {name value} $roots {
+        if {[lindex $value 0] eq $root} {
+            set branch $name
+        }
+    }
+    if {$branch eq ""} {
+        utl::error FLW 77 "[[$iterm getInst] getName] is clocked by no regional tree"
+    }
+    set pin [$iterm getBBox]
+    set sram_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set sram_y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set best ""
+    set best_distance 1e9
+    foreach node [dict get $tree_nodes $branch] {
+        lassign $node level inst
+        if {$level != $tree_levels - 2} continue
+        lassign [inst_location $inst] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    dict lappend tree_leaves $branch [clock_buffer [[$best findITerm Y] getNet] [list $iterm] \
+        [list $sram_x $sram_y] clock_sram_$sram_index $leaf_cell]
+    dict lappend branch_sinks $branch [list [[$iterm getInst] getName] clk]
+    incr sram_index
+}
+
+# The trunk, the trees' roots and their long edges route at the default width with double spacing on every
+# layer. No layer's width table (LEF58_WIDTHTABLE) holds twice the default width, and the next
+# legal width on M6 and M7, 0.16 um, left rectangle-only markers that the router did not mend.
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
@@ -172,180 +423,146 @@ foreach name {M2 M3 M4 M5 M6 M7} {
     lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
+foreach net [$block getNets] {
+    if {[regexp {^(clock_branch_|clock_trunk_entry|clock_dfe_entry|clock_tree_[a-z0-9]+_clock$)|_repeater_[0-9]+_clock$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
+foreach net [list $core_clock $dfe_clock $apb_clock] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 detailed_placement
-foreach gate $gates {
-    foreach inst [concat [list [lindex $gate 1]] [lindex $gate 5]] {
-        $inst setPlacementStatus FIRM
-    }
-}
 foreach inst [$block getInsts] {
-    if {[regexp {^(clock_t|clock_dfe|u_clkmux_)} [$inst getName]]} {
+    if {[regexp {^(clock_branch_|clock_trunk_entry|clock_dfe_entry|u_clkmux_|u_gate_)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
 
-# regional trees below the gates, the controller's ungated branch and pclk
-set tree_nets [list clock_tap_control_clock [[clock_net_of u_clkmux_apb.u_mux Y] getName]]
-foreach gate $gates {
-    lappend tree_nets [[lindex $gate 4] getName]
-}
-# All trees in one call (a second call in one session stops with CTS-0065), default clusters:
-# clusters of 40 sinks within 80 um left long leaf wires in region I (82.7 ps of skew).
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
-
-# SRAMs hang on their own gate's tree at the level of the leaf buffers. Each gets a buffer of
-# its own, driven from the net ahead of the leaf that serves the flop nearest its clock pin:
-# hung on the leaf itself, the 25 fF clock pin made the SRAM the latest sink, 70 ps after the
-# other registers.
-proc clock_source {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![string match {BUF*} [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-set sram_index 0
-foreach entry $sram_clocks {
-    lassign $entry iterm root
-    set gate [[$root getFirstOutput] getInst]
-    set pin [$iterm getBBox]
-    set sram_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-    set sram_y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    set best ""
-    set best_distance 1e9
-    foreach inst [$block getInsts] {
-        if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
-        lassign [inst_location $inst] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$distance >= $best_distance} continue
-        set leaf [[$inst findITerm CLK] getNet]
-        if {[clock_source $leaf] eq [$gate getName]} {
-            set best $leaf
-            set best_distance $distance
-            set best_location [list $x $y]
-        }
-    }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set name clock_sram_$sram_index
-    set inst [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$inst findITerm Y] connect $net
-    $iterm connect $net
-    lassign $best_location x y
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    incr sram_index
-}
-
-# A register far from its leaf buffer gets a buffer of its own beside it, driven from the
-# leaf's input net. In one run a control register 87 um from its leaf saw 106 ps of clock slew.
-set far_index 0
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf_buffer [$driver getInst]
-    if {![string match {BUF*} [[$leaf_buffer getMaster] getName]]} continue
-    lassign [inst_location $leaf_buffer] leaf_x leaf_y
-    lassign [inst_location $inst] x y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 50.0} continue
-    set name clock_far_$far_index
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 74 [format "%s: %.1f um from its leaf, gets %s" [$inst getName] \
-        [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $name]
-    incr far_index
-}
-
-# branch balance
-# The tree builder balances each regional tree on its own. Every branch of the trunk whose
-# registers see the clock earlier than the latest branch gets delay buffers ahead of its tap,
-# so that all regions, the enable registers, the ungated branch and clk_dfe reach their
-# registers together.
+# leaf and branch balance
+# Within each tree, every leaf whose registers see the clock more than about 7 ps before the
+# tree's latest leaf gets delay stages ahead of it. Then every branch whose registers see the
+# clock earlier than the latest branch's gets delay stages ahead of its driver, in two rounds:
+# the first aims at 85% of the difference, since a long chain's error grows with its length,
+# and the second at the rest. An enable register's tap hangs on its gate's branch,
+# so it is balanced after the branches.
 set ::clock_tree_built 1
 read_mode func
-estimate_parasitics -placement
 source $flow_dir/trunk_report.tcl
-set branch_of {D clock_tap_d I clock_tap_i S0 clock_tap_s0 S1 clock_tap_s1 S2 clock_tap_s2
-    O clock_tap_o C clock_tap_control}
-set sums [dict create]
-set means [dict create]
-sta::worst_slack_cmd max
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    set property [odb::dbStringProperty_find $inst region]
-    if {$property eq "NULL" || ![dict exists $branch_of [$property getValue]]} continue
-    set times [clock_arrivals [sta::find_pin [$inst getName]/CLK]]
-    if {![dict exists $times $corner_setup max]} continue
-    dict lappend sums [$property getValue] [dict get $times $corner_setup max]
-}
-if {[dict size $sums] < 7} {
-    utl::error FLW 73 "clock arrivals found for [dict keys $sums] only"
-}
-foreach gate $gates {
-    lassign $gate region inst x y gated enable
-    set times [clock_arrivals [sta::find_pin [[lindex $enable end] getName]/CLK]]
-    dict set sums E$region [list [dict get $times $corner_setup max]]
-    dict set branch_of E$region clock_tap_${region}_enable
-}
-set sync_times {}
-foreach iterm $sync_loads {
-    set times [clock_arrivals [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    lappend sync_times [dict get $times $corner_setup max]
-}
-dict set sums F $sync_times
-dict set branch_of F clock_tap_dfe_sync
-set latest 0.0
-dict for {region values} $sums {
-    dict set means $region [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set latest [expr {max($latest, [dict get $means $region])}]
-}
-set delay_cell BUFx4_ASAP7_75t_SL
-set delay_step 22.0
-dict for {region mean} $means {
-    set stages [expr {int(round(($latest - $mean) / $delay_step))}]
-    utl::info FLW 72 [format "branch %s: mean register latency %.1f ps, %d delay stages" $region $mean $stages]
-    set tap [$block findInst [dict get $branch_of $region]]
-    lassign [inst_location $tap] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set input [$tap findITerm A]
-        set name [dict get $branch_of $region]_delay_$stage
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
-        set net [odb::dbNet_create $block ${name}_clock]
-        $net setSigType CLOCK
-        set source [$input getNet]
-        $input disconnect
-        $input connect $net
-        [$inst findITerm A] connect $source
-        [$inst findITerm Y] connect $net
-        $inst setLocation [ord::microns_to_dbu [expr {$x - 1.0 - $stage}]] [ord::microns_to_dbu $y]
-        $inst setPlacementStatus PLACED
-        set tap $inst
+proc mean_arrival {pins} {
+    global corner_setup
+    set values {}
+    foreach pin $pins {
+        set times [clock_arrivals [sta::find_pin $pin]]
+        if {[dict exists $times $corner_setup max]} {
+            lappend values [dict get $times $corner_setup max]
+        }
     }
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc update_timing {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+proc branch_means {} {
+    global branch_sinks
+    update_timing
+    set means [dict create]
+    dict for {name sinks} $branch_sinks {
+        if {$name eq "A"} continue
+        set mean [mean_arrival [lmap sink $sinks {join $sink /}]]
+        if {$mean eq ""} {
+            utl::error FLW 73 "branch $name: no clock arrival found"
+        }
+        dict set means $name $mean
+    }
+    return $means
+}
+# Delay stages for a given delay: BUFx4 stages of about 23 ps and BUFx12f stages of about
+# 14 ps (at SS, each driving the next or a BUFx16f), the count whose sum comes nearest.
+set delay_cells {BUFx4_ASAP7_75t_SL 23.0 BUFx12f_ASAP7_75t_SL 14.0}
+proc delay_ahead {driver delay} {
+    global delay_count delay_cells
+    lassign $delay_cells long_cell long_step short_cell short_step
+    set best {0 0}
+    set best_error $delay
+    for {set long 0} {$long <= 12} {incr long} {
+        for {set short 0} {$short <= 3} {incr short} {
+            set error [expr {abs($delay - $long * $long_step - $short * $short_step)}]
+            if {$error < $best_error - 0.01} {
+                set best [list $long $short]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best long short
+    set input [$driver findITerm A]
+    lassign [inst_location $driver] x y
+    set cells [concat [lrepeat $short $short_cell] [lrepeat $long $long_cell]]
+    set stage 0
+    foreach cell $cells {
+        set location [list [expr {$x - 1.0 - 0.6 * $stage}] $y]
+        set inst [clock_buffer [$input getNet] [list $input] $location clock_delay_$delay_count $cell]
+        set input [$inst findITerm A]
+        incr delay_count
+        incr stage
+    }
+    return [llength $cells]
+}
+set delay_count 0
+
+update_timing
+set padded 0
+dict for {name leaves} $tree_leaves {
+    if {$name eq "A"} continue
+    set means [dict create]
+    foreach leaf $leaves {
+        set pins {}
+        foreach iterm [loads_of [[$leaf findITerm Y] getNet]] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set mean [mean_arrival $pins]
+        if {$mean ne ""} {
+            dict set means $leaf $mean
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    dict for {leaf mean} $means {
+        incr padded [delay_ahead $leaf [expr {$latest - $mean}]]
+    }
+    utl::info FLW 78 [format "tree %s: leaf means %.1f to %.1f ps" $name $earliest $latest]
+}
+utl::info FLW 79 "$padded leaf delay stages"
+
+foreach share {0.85 1.0} {
+    set means [branch_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    foreach pass {branches taps} {
+        if {$pass eq "taps"} {
+            set means [branch_means]
+        }
+        dict for {name mean} $means {
+            if {[string match E* $name] != ($pass eq "taps")} continue
+            set stages [delay_ahead [lindex [dict get $branches $name] 0] [expr {$share * ($latest - $mean)}]]
+            utl::info FLW 72 [format "branch %s: mean register latency %.1f ps, %d delay stages" $name $mean $stages]
+        }
+    }
+}
+dict for {name mean} [branch_means] {
+    utl::info FLW 76 [format "branch %s: mean register latency %.1f ps after balance" $name $mean]
 }
 global_connect
 detailed_placement
+if {[info exists ::env(CTS_TRIAL)]} {
+    write_trunk_report $reports_dir/trunk_trial.rpt
+    puts [exec cat $reports_dir/trunk_trial.rpt]
+    save_stage 4_0_trial
+    exit
+}
 
 # timing repair with the built tree; port budgets now count from the mean register arrival
 read_mode func

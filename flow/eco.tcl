@@ -1,11 +1,7 @@
 # Post-route repair on extracted parasitics, then an incremental route of the touched nets.
 # The first round (5_2_eco, 5_3_eco_shift) repairs on the parasitics of the first detailed
-# route. A second round (make flow-eco-final) works on the first one's routed result and its
-# own extraction: its rerouting of about 16,000 nets had moved delays again, and in run 12
-# sign-off then found hold at -14.4 ps on three endpoints and slew up to 0.363 ns against
-# 0.32 ns on seven pins. Ahead of its repair, a clock session (ECO_MODE=clock) moves regional
-# tree buffers that stand far from their loads, and is routed and extracted on its own, so that
-# the repair times the moved tree on its wires.
+# route, the second (5_4_eco_final, 5_5_eco_final_shift) on the first one's routed result and
+# its own extraction, since the first round's rerouting moves delays again.
 source [file join [file dirname [info script]] common.tcl]
 
 # One mode a session: func repairs slew, setup and hold, shift then repairs the scan paths'
@@ -36,21 +32,18 @@ open_stage $start
 set_parasitic_model
 set_dont_use $dont_use
 set ::clock_tree_built 1
-read_mode [expr {$mode eq "shift" ? "shift" : "func"}]
+read_mode $mode
 set block [ord::get_db_block]
 
 # The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
 # extraction here would drop the router's patches from the database that this stage saves.
 # In the shift session the nets that the func repair changed have no wires yet and no
-# parasitics, so their wire delay counts as zero, which only shortens hold paths. The clock
-# session moves cells and reads none.
-if {$mode ne "clock"} {
-    foreach corner $corner_names {
-        read_spef -corner $corner $results_dir/$spef.spef
-    }
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
+# parasitics, so their wire delay counts as zero, which only shortens hold paths.
+foreach corner $corner_names {
+    read_spef -corner $corner $results_dir/$spef.spef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Pins, cells and locations of every net, to find the nets that the repair changes.
 proc net_signatures {} {
@@ -79,65 +72,17 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# The trunk's non-default rule stays off during the incremental route, as at global route
-# (GRT-0228 otherwise), and goes back on for detailed routing.
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
-    }
-}
+set ruled_nets [take_off_rules]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-if {$mode eq "clock"} {
-    # A buffer of a regional tree (clkbuf_*) that stands more than 40 um from the centroid of
-    # its loads moves to that centroid. The tree builder left some upper-level buffers far
-    # from the loads they drive; where a region's registers lie in groups far apart, as region
-    # O's DAC lanes on either side of the keep-out, a level-two buffer drove 14 leaf buffers
-    # 70 to 100 um away, and the lanes it served saw the clock about 66 ps after the
-    # others. Its one input wire is then the long one, with one load at its end.
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        set x 0.0
-        set y 0.0
-        set count 0
-        foreach iterm [$output getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set box [[$iterm getInst] getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr count
-        }
-        if {!$count} continue
-        set x [expr {$x / $count}]
-        set y [expr {$y / $count}]
-        set box [$inst getBBox]
-        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set distance [ord::dbu_to_microns [expr {int(abs($centre_x - $x) + abs($centre_y - $y))}]]
-        if {$distance <= 40.0} continue
-        utl::info FLW 56 [format "%s moves %.1f um to the centroid of its %d loads" \
-            [$inst getName] $distance $count]
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {int($x - [$box getDX] / 2.0)}] [expr {int($y - [$box getDY] / 2.0)}]
-        incr moved
-    }
-    utl::info FLW 57 "$moved tree buffers moved"
-} elseif {$mode eq "func"} {
+if {$mode eq "func"} {
     # Slew on extracted wires, with scan_en released as at placement for its enable tree
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_gate_cloning
 }
-if {$mode ne "clock"} {
-    repair_timing -hold -hold_margin $hold_margin
-}
+repair_timing -hold -hold_margin $hold_margin
 # A fixed trunk cell or enable register that the repair resized is released for legalization.
 set locked {}
 set released {}
@@ -218,10 +163,7 @@ set changed [take_up $reroute 1]
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
 take_up $reroute 2
 utl::info FLW 51 "$changed changed nets and $neighbours nets beside changed cells to route again"
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
+put_back_rules $ruled_nets
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
 # and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
 # The shift session adds its nets to the func session's count.

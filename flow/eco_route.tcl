@@ -38,7 +38,7 @@ for {set attempt 1} {$reroute && $attempt <= 4} {incr attempt} {
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         if {$iterm eq "NULL"} {
-            utl::error FLW 54 "detailed routing stopped: no pin $pin"
+            utl::error FLW 55 "detailed routing stopped: no pin $pin"
         }
         take_up_wire [$iterm getNet]
         utl::warn FLW 53 "no access point at $pin; its net is routed again"

@@ -66,21 +66,17 @@ flow-eco: flow-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb,$(FLOW_RESULTS)/5_2_eco_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_2_eco_repaired ECO_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-# Second ECO round on the first one's routed result (flow/eco.tcl): a clock session, its
-# routing and extraction, then func and shift repair on that extraction with margins of 10 ps
-# and 10%, and their routing.
-# It is run on its own (make flow-eco-final) and finish does not yet read it: its first run
-# ended before its last routing finished (runs/fifth_pass.rst).
+# Second ECO round on the first one's routed result and its own extraction: the first round's
+# rerouting moves delays again, and in run 12 left hold at -14.4 ps and slew up to 0.363 ns.
+# Its margins follow the size of those misses.
 flow-eco-final: flow-eco
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=clock ECO_START=5_3_eco_shift ECO_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock.odb,$(FLOW_RESULTS)/5_4_eco_clock_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_4_eco_clock FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_clock.spef,$(FLOW_RESULTS)/5_4_eco_clock.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_4_eco_clock $(FLOW_OPENROAD) flow/extract.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb,$(FLOW_RESULTS)/5_4_eco_clock.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_4_eco_clock ECO_SPEF=5_4_eco_clock ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_STAGE=5_5_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_5_eco_final_repaired.odb $(FLOW_RESULTS)/5_4_eco_clock.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_5_eco_final_repaired ECO_SPEF=5_4_eco_clock ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_STAGE=5_6_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_6_eco_final_shift.odb,$(FLOW_RESULTS)/5_6_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_6_eco_final_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.spef,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/extract.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_RESULTS)/5_3_eco_shift.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_3_eco_shift ECO_SPEF=5_3_eco_shift ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_4_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb $(FLOW_RESULTS)/5_3_eco_shift.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_4_eco_final_repaired ECO_SPEF=5_3_eco_shift ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_5_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift.odb,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_5_eco_final_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-flow-finish: flow-eco
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
+flow-finish: flow-eco-final
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_5_eco_final_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_SS.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_FF.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_TT.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)

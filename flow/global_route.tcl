@@ -7,18 +7,8 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_mode func
 
-# The trunk's non-default rule comes off for global routing and the repair, and goes back on
-# for detailed routing: incremental routing during repair stopped with GRT-0228 (an edge usage
-# of 65535) on a database whose trunk carried the rule.
 set block [ord::get_db_block]
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
-    }
-}
+set ruled_nets [take_off_rules]
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -58,8 +48,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
+put_back_rules $ruled_nets
 save_stage 5_1_global_route

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
 }
 global_placement -skip_initial_place -density 0.62
+gather_region D
 
 source $flow_dir/scan_stitch.tcl
 

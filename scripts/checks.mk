@@ -114,14 +114,14 @@ check-trunk:
 	if [ $$status -ne 0 ]; then echo "FAIL trunk: clock targets missed or not measured"; exit 1; fi; \
 	echo "PASS trunk: insertion and skew within the targets at SS and FF"
 
-# Ten buffers ahead of the S2 tap, so that its region sees the clock about 200 ps late. The
+# Ten buffers ahead of gate S2, so that its region sees the clock about 200 ps late. The
 # skew must then read over 150 ps, well clear of the layout's own.
 check-trunk-bad:
 	@mkdir -p $(CHECKS_OUT)/trunk
 	@if FLOW_CORNER=SS TRUNK_EDIT=tests/cases/trunk_tap_delayed.tcl TRUNK_REPORT=$(CHECKS_OUT)/trunk/bad.rpt \
 	    $(TRUNK_RUN) > $(CHECKS_OUT)/trunk/bad.log 2>&1; then \
-	    echo "the trunk report passed a tap delayed by ten buffers"; exit 1; \
+	    echo "the trunk report passed a gate delayed by ten buffers"; exit 1; \
 	fi
 	@grep -E '^MISS clk_core skew' $(CHECKS_OUT)/trunk/bad.rpt | \
 	    awk '{print} $$4 > 150 {found = 1} END {exit !found}' || \
-	    { echo "the delayed tap did not show as more than 150 ps of skew"; exit 1; }
+	    { echo "the delayed gate did not show as more than 150 ps of skew"; exit 1; }
