@@ -202,3 +202,79 @@ Second reading
        appeared, and ten iterations left two M2 spacing markers beside a row-end tap cell, off
        the trunk. Run 8 routed with no marker after five iterations, and run 12 after seven,
        with its ECO routing clean after nine; run 12's GDS passed sign-off's drc and lvs.
+
+Clock distribution review
+-------------------------
+
+The clock distribution drawn by script (``doc/plan.rst``, Clocks) changed the architecture, so
+the changed plan was read once more by a reader who had no part in it and saw only the
+requirements and the plan. The findings below were shown with worked cases. Results name run
+13, the first full run with the drawn distribution; "open" means the fix is not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by, and result
+   * - K1
+     - The plan's own budget adds to about 335 ps at the tree stage at SS. With the 20 to 30 ps
+       that routing added in runs 8 to 12 it reaches 355 to 365 ps against 350 ps, while the
+       sizes table still showed a 66 ps margin.
+     - The sizes table now carries the Clocks section's figure and says that it misses. Shorter
+       first-level fan-outs (about six leaves over 30 um) and a check of the leaves' Vt would
+       take most of the 40 ps of the far leaves. Open.
+     - ``make check-trunk`` on run 13's finished layout at SS and FF.
+   * - K2
+     - The budget put a 40 ps balance stage on what it called the latest register. By the
+       plan's own rule the latest leaf gets none, so the table mixed a near leaf's stage into
+       the latest path.
+     - The table now says that the register traced sits on a delayed leaf and gives the
+       tree's latest leaf (327.6 ps in the trial).
+     - The tree stage's log prints each tree's earliest and latest leaf (FLW-0078) and each
+       branch's latency after balance (FLW-0076), in run 13.
+   * - K3
+     - The enable registers sit on taps of their own, which the plan did not place in any scan
+       chain, while chains are said to stay on one clock net.
+     - The chains are stitched at placement, before the tree is built, when the enable
+       registers share the controller's clock net, so they sit in the controller's chain. The
+       tap's latency matches the controller's branch after the balance.
+     - Sign-off ``slack`` in ``shift`` and ``make check-scan-flush`` on run 13.
+   * - K4
+     - With every gate closed, the entry, the branch drivers and repeaters, the branch delay
+       stages and the enable taps' delay stages still toggle, and the plan gave no figure
+       against the 15% limit.
+     - None yet; the reader proposed clocking the enable registers from leaves of the control
+       tree, which would remove the tap stages.
+     - ``make check-gated-power`` on run 13.
+   * - K5
+     - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
+       45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can
+       exceed the 25 ps that the skew figure assumes.
+     - Open: a cap on a leaf's diameter.
+     - Trunk report per region in run 13 and sign-off ``clocks`` and ``electrical``.
+   * - K6
+     - The plan claimed under 40 ps of skew and quoted 42.5 ps from the trial, and gave no FF
+       figure. Stages tuned at SS track FF only approximately.
+     - The text now gives the trial's 42.5 ps at SS and 40.4 ps at FF and no bound of its own.
+     - ``make check-trunk`` at SS and FF, and sign-off hold at FF on the ``clk_dfe`` to
+       ``clk_core`` paths, in run 13.
+   * - K7
+     - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
+       the setup formula held only when the late latency was twice the early one.
+     - The plan now states T + C - L - 28 - 100 ps with C and L from the trunk report.
+     - Sign-off's gate-enable checks (``timing/MODE/CORNER/sta.tsv``) in run 13.
+   * - K8
+     - The requirement exempts only the gate controller and the APB registers from the
+       regional gates, while the plan also leaves the reset synchronizers ungated.
+     - Not changed. The synchronizers must run while the gates are closed, because their
+       output holds every gate open during reset (Clocks section). We count them with the gate
+       controller. Open as a difference of wording.
+     - None.
+   * - K9
+     - The floorplan said both columns beside the keep-out carry the clock entry and the
+       trunk, while the Clocks section uses only the west one.
+     - The floorplan text now says that the east column has no planned use.
+     - Text only.

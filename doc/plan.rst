@@ -247,13 +247,27 @@ Clocks
 ======
 
 Each functional clock enters on the south edge beside the keep-out and passes a clock mux that
-selects ``scan_clk`` while ``test_mode`` is high. The ``clk_core`` trunk runs north along the
-west side of the keep-out to a trunk centre in the middle band and branches there to the six
-regional gates. Gate I is fed straight up the west side, because region I holds the farthest
-sinks. The trunk buffers are SLVT, placed by script and routed on M6-M7 with double spacing,
-budgeted at about 0.35 ps/um. The layers' width tables hold no double width (design-review case
-C3), and the next legal width on M6-M7, 0.16 um, left rectangle-only markers that the router
-did not mend, so the trunk takes the default width with double spacing on every layer.
+selects ``scan_clk`` while ``test_mode`` is high. An entry buffer beside the mux drives one
+branch for each regional gate, one for the ungated control branch, one for gate D's enable
+register and one for the ``clk_dfe`` reset synchronizer. Each branch has a driver of its own
+beside the entry, climbs the column west of the keep-out and turns towards its gate at the
+gate's height, with a repeater every 75 um or less. The trunk buffers are SLVT BUFx16f, placed
+by script, and route on M4-M7 with double spacing. The layers' width tables hold no double
+width (design-review case C3), and the next legal width on M6-M7, 0.16 um, left
+rectangle-only markers that the router did not mend, so the trunk takes the default width
+with double spacing on every layer.
+
+A gate does not stand at the centroid of its registers. It stands where the longest path from
+the entry, up the trunk column and on to its farthest register, is shortest, which for most
+regions is towards the entry. At the centroid, region S2's gate sat 100 um north of its
+registers east of the keep-out, and the clock reached them after 280 um of wire where 150 um
+would do. The regional trees are drawn by the same script with three buffer levels in every
+tree: a root beside the gate, a first level that splits the registers into equal counts across
+the longer side of their box (never across the keep-out), and leaves of at most 40 registers.
+An edge longer than 75 um gets repeaters. Within each tree, leaves that see the clock early
+get delay stages ahead of them, so that every leaf matches the tree's latest, and then every
+branch gets delay stages ahead of its driver to match the latest branch. The stages are BUFx4
+(about 23 ps at SS) and BUFx12f (about 14 ps), combined to within about 7 ps.
 
 .. list-table:: Regional gates
    :header-rows: 1
@@ -285,39 +299,63 @@ between slice ``SLICES-1`` and slice 0, S2 the ``ceil(SLICES/3)`` slices around 
 and S1 the rest. Every flop sits behind one of the gates except those of the gate controller,
 the APB registers and the reset synchronizers.
 
-.. list-table:: Insertion budget at SS
+The budget below follows a register of region S2 through the tree-stage trial on run 12's
+placement, on placement parasitics with the 5% late derate. Region S2's registers lie in the
+middle band and on both sides of it east of the keep-out, so its paths are the longest. The
+register traced sits on a leaf that the leaf balance delayed by 40 ps to the tree's latest
+leaf, which the trial put at 327.6 ps. That leaf is far from its first-level buffer, which
+drives twelve leaves over up to 60 um.
+
+.. list-table:: Insertion budget, region S2
    :header-rows: 1
 
    * - Segment
-     - Delay
-   * - Port to clock mux
-     - 25 ps
-   * - Trunk to the farthest gate, about 200 um at 0.35 ps/um
-     - 70 ps
-   * - Regional gate
-     - 45 ps
-   * - Regional tree to the flops, up to 150 um across
-     - 130 ps
-   * - Total
-     - 270 ps
-   * - With the 5% late derate, against 350 ps
-     - 284 ps, 66 ps margin
+     - SS
+     - FF
+   * - Port and clock mux
+     - 27 ps
+     - 17 ps
+   * - Entry buffer
+     - 26 ps
+     - 16 ps
+   * - Branch to gate S2 (146 um, two buffers) and the gate
+     - 92 ps
+     - 68 ps
+   * - Tree root (BUFx24, eleven loads)
+     - 32 ps
+     - 19 ps
+   * - Edge to the first level (about 110 um, one repeater) and its buffer
+     - 92 ps
+     - 71 ps
+   * - Wire to a far leaf and its balance stage
+     - 40 ps
+     - 34 ps
+   * - Leaf buffer (39 registers) and leaf wire
+     - 26 ps
+     - 17 ps
+   * - Total at the tree stage
+     - 335 ps
+     - 242 ps
+   * - Routing, 20 to 30 ps over the placement estimate in runs 8 to 12
+     - up to 365 ps
+     - up to 272 ps
 
-Skew within each domain, across regions included, must stay under 80 ps. The regional trees are
-balanced to one latency, and the ``clk_dfe`` tree is balanced to the ``clk_core`` latency,
-because the capture registers hand each word to region I on the next ``clk_core`` edge without
-an exception. A toggle bit travels with the word, so region I knows which of its two cycles
-carries a new word.
+Against 350 ps this budget does not close at SS. The first level's wires to far leaves cost up
+to 40 ps, and routing has so far added 20 to 30 ps. Shorter first-level fan-outs (about six
+leaves over 30 um) would take most of the first. The skew budget is leaves matched within about
+7 ps, branches within about 7 ps and the spread inside a leaf, which the trial measured at
+42.5 ps over the whole ``clk_core`` domain at SS and 40.4 ps at FF, against 80 ps.
 
-Gate enables. Each gate's enable register is clocked from a balanced ungated branch placed next
-to its gate, and the enable is timed against the gate's early clock. A register clocked straight
-off the trunk tap would see its clock at about 95 ps (mux and trunk) while every other
-``clk_core`` flop sees it at about 270 ps. That is 175 ps of skew inside the domain, against an
-80 ps target. On a balanced branch the register launches at about 270 ps and the gate's latch
-captures at its own early clock of about 95 ps one period later. The setup slack is then about
-941 - 175 - 28 - 100 = 640 ps (100 ps for clock-to-output, wire and the latch setup), and hold is
-easy because the launch is late. The gate controller's own flops hang on the same kind of
-balanced ungated branch.
+Gate enables. Each gate's enable register is clocked from a tap beside its gate, off the
+gate's branch ahead of the gate, and the branch balance delays the tap to the latest branch's
+latency L. Clocked straight off the branch, the register would see its clock at the gate's own
+early time C, about 145 ps at SS in the trial, while every other ``clk_core`` flop sees it at
+about 330 ps, which is 185 ps of skew inside the domain against the 80 ps target. On the
+delayed tap the register launches at L and the gate's latch captures at C one period T later.
+The setup slack is T + C - L - 28 - 100 ps (uncertainty, and 100 ps for clock-to-output, wire
+and the latch setup), so about 941 + 145 - 330 - 128 = 628 ps at SS. Hold is easy because the
+launch is late. Gate D's enable register is a ``clk_core`` register that enables a ``clk_dfe``
+gate, so it has a ``clk_core`` branch of its own to gate D.
 
 While ``rst_n`` or any of its synchronized copies is asserted, all six enables are held open so
 that the synchronous resets reach every region. The controller closes them in its first cycle
@@ -344,8 +382,10 @@ channel that holds the pair's write registers and read-lane taps. The output ban
 (``fakeram_256x64``) stand on either side of the keep-out, bank A (lanes 0-7) in R0 west of it
 and bank B (lanes 8-15) in MY east of it. Their pins lie on their outer vertical edges, each
 with a 6 um channel for the hold buffers, the read and hold registers and the start of the lane
-registers, which continue along the south edge under the DAC pins. A 4.32 um column between each
-output bank and the keep-out carries the clock entry and the trunk. Every macro is on the
+registers, which continue along the south edge under the DAC pins. A 4.32 um column lies between
+each output bank and the keep-out. The west one carries the clock entry and the trunk. The
+east one mirrors it and has no planned use, since no branch can reach it without going round
+the keep-out. Every macro is on the
 placement grid, in R0 or MY, with room for about five hold buffers per pin in its channel.
 
 .. list-table:: Pins
@@ -461,11 +501,11 @@ Sizes and margins
      - (941 - 28) / 1.05 against the planned 730 ps
      - 870 ps budget, 140 ps margin
    * - Insertion
-     - 270 ps x 1.05 against 350 ps
-     - 66 ps margin
+     - Clocks section, 335 ps at the tree stage plus 20 to 30 ps of routing, against 350 ps
+     - up to 15 ps short at SS
    * - Gate enable setup
-     - 941 - 175 - 28 - 100
-     - about 640 ps slack
+     - 941 + 145 - 330 - 28 - 100
+     - about 628 ps slack
    * - Core
      - (13,224 + 9,831) / 0.53, rounded to 2.16 um
      - 209.52 um square, 52.5% at floorplan
