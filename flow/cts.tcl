@@ -74,6 +74,46 @@ set entry_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2.5}]
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set trunk_segment 75.0
 
+# A clock buffer placed on an SRAM moves to the SRAM's side nearest the point it serves. Left
+# on it, legalization moved region I's leaf buffers up to 58 um from their registers in run 13.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        ord::dbu_to_microns $value
+    }]
+}
+proc on_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 0.5 && $x < $x1 + 0.5 && $y > $y0 - 0.5 && $y < $y1 + 0.5} {
+            return $box
+        }
+    }
+    return ""
+}
+proc off_macros {x y toward_x toward_y} {
+    set box [on_macro $x $y]
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set best ""
+    set best_distance 1e9
+    foreach candidate [list [list [expr {$x0 - 1.0}] $y] [list [expr {$x1 + 1.0}] $y] \
+            [list $x [expr {$y0 - 1.0}]] [list $x [expr {$y1 + 1.0}]]] {
+        lassign $candidate cx cy
+        set distance [expr {abs($cx - $toward_x) + abs($cy - $toward_y)}]
+        if {$distance < $best_distance && [on_macro $cx $cy] eq ""} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return [expr {$best eq "" ? [list $x $y] : $best}]
+}
+
 # SRAM clock pins
 # They leave the clock nets now and join their region's tree at the leaf level afterwards:
 # on a leaf with flops, the 25 fF clock pin made the SRAM the latest sink.
@@ -122,6 +162,7 @@ proc tree_root {points} {
     for {set x [lindex $xs 0]} {$x <= [lindex $xs end]} {set x [expr {$x + 2.0}]} {
         for {set y [expr {max([lindex $ys 0], $keepout_y1 + 1.0)}]} {$y <= max([lindex $ys end], $keepout_y1 + 1.0)} \
                 {set y [expr {$y + 2.0}]} {
+            if {[on_macro $x $y] ne ""} continue
             set reach 0.0
             foreach {extreme a b} $extremes {
                 set reach [expr {max($reach, $extreme - $a * $x - $b * $y)}]
@@ -311,7 +352,8 @@ proc box_middle {points} {
     if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
         set y [expr {$keepout_y1 + 1.0}]
     }
-    return [list $x $y]
+    lassign [centroid $points] centre_x centre_y
+    return [off_macros $x $y $centre_x $centre_y]
 }
 # An edge longer than the trunk segment gets repeaters on its way, across first where it starts
 # above the keep-out and down first elsewhere.
@@ -337,6 +379,7 @@ proc tree_edge {input location name} {
         if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
             set y [expr {$keepout_y1 + 1.0}]
         }
+        lassign [off_macros $x $y $x1 $y1] x y
         set inst [clock_buffer $input {} [list $x $y] ${name}_repeater_$stage $trunk_buffer_cell]
         set input [[$inst findITerm Y] getNet]
     }
@@ -407,7 +450,7 @@ foreach entry $sram_clocks {
         }
     }
     dict lappend tree_leaves $branch [clock_buffer [[$best findITerm Y] getNet] [list $iterm] \
-        [list $sram_x $sram_y] clock_sram_$sram_index $leaf_cell]
+        [off_macros $sram_x $sram_y $sram_x $sram_y] clock_sram_$sram_index $leaf_cell]
     dict lappend branch_sinks $branch [list [[$iterm getInst] getName] clk]
     incr sram_index
 }

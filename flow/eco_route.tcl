@@ -1,4 +1,4 @@
-# Detailed routing of the nets that the ECO changed or took up, and fill
+# Detailed routing after an ECO, from the guides, and fill
 source [file join [file dirname [info script]] common.tcl]
 
 set stage 5_2_eco
@@ -10,6 +10,16 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set property [odb::dbIntProperty_find $block eco_reroute]
 set reroute [expr {$property eq "NULL" ? 1 : [$property getValue]}]
+
+# Every signal net is routed again from its guides. Routing only the changed nets and their
+# neighbours stalled at 10,217 markers in run 13, after a pin without access point; the first
+# detailed route of that run, from the same guides, ended clean in 23 minutes.
+if {$reroute} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        take_up_wire $net
+    }
+}
 
 # A pin that still has no access point has its own net's wires taken up too, and routing
 # starts again, three times at most.
@@ -48,9 +58,49 @@ if {$property ne "NULL"} {
     $property setValue 0
 }
 
+# Nets named in a marker that routing left get new guides and are routed again, three times at
+# most. In run 13 one M4 wire ran 0.06 um from the keep-out's edge, up the trunk column, after
+# ten iterations, and routing it again inside its old guide put it back there.
+proc marker_nets {report} {
+    set nets {}
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+            lappend nets $name
+        }
+    }
+    return [lsort -unique $nets]
+}
+set markers 0
+if {$reroute} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set markers [regexp -all -line {^violation type:} [exec cat $reports_dir/${stage}_drc.rpt]]
+        if {!$markers} break
+        set nets [marker_nets $reports_dir/${stage}_drc.rpt]
+        utl::warn FLW 59 "$markers markers left; [llength $nets] nets routed again: [lrange $nets 0 9]"
+        set ruled_nets [take_off_rules]
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                take_up_wire $net
+            }
+        }
+        global_route -end_incremental
+        put_back_rules $ruled_nets
+        tee -file $reports_dir/${stage}_marker_route_$round.log $command
+        set markers [regexp -all -line {^violation type:} [exec cat $reports_dir/${stage}_drc.rpt]]
+    }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
 
 save_stage $stage
+if {$markers} {
+    utl::error FLW 58 "detailed routing left $markers markers ($reports_dir/${stage}_drc.rpt)"
+}

@@ -61,25 +61,28 @@ flow-global-route: flow-cts
 flow-route: flow-global-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 
+# First ECO round: func repair, shift hold repair, the SLVT swap on paths short of setup, and
+# the routing of the whole block. The swap takes every path under 30 ps here, because the nets
+# that the repair changed have no parasitics yet: in run 13 the reset path into the DAC lanes
+# read -26.9 ps on the routed wires and +7.4 ps after the repair.
 flow-eco: flow-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_2_eco_repaired.odb,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl,FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl && $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb,$(FLOW_RESULTS)/5_2_eco_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_2_eco_repaired ECO_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_vt.tcl,ECO_START=5_3_eco_shift_repaired ECO_SPEF=5_route ECO_SETUP_MARGIN=30 ECO_STAGE=5_3_eco_vt_repaired $(FLOW_OPENROAD) flow/eco_vt.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt.odb,$(FLOW_RESULTS)/5_3_eco_vt_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_vt FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-# Second ECO round on the first one's routed result and its own extraction: the first round's
-# rerouting moves delays again, and in run 12 left hold at -14.4 ps and slew up to 0.363 ns.
-# Its margins follow the size of those misses.
+# Second ECO round on the first one's routed result and its own extraction, for misses that
+# the first round's routing leaves. It is run on its own (make flow-eco-final) and finish does
+# not read it: each round's routing of the whole block takes over half an hour.
 flow-eco-final: flow-eco
-	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_shift.spef,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_3_eco_shift $(FLOW_OPENROAD) flow/extract.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift.odb $(FLOW_RESULTS)/5_3_eco_shift.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_3_eco_shift ECO_SPEF=5_3_eco_shift ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_4_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb $(FLOW_RESULTS)/5_3_eco_shift.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_4_eco_final_repaired ECO_SPEF=5_3_eco_shift ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_5_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt.spef,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_3_eco_vt $(FLOW_OPENROAD) flow/extract.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_vt.odb,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_vt.tcl,ECO_START=5_3_eco_vt ECO_SPEF=5_3_eco_vt ECO_STAGE=5_4_eco_vt $(FLOW_OPENROAD) flow/eco_vt.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb,$(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_4_eco_vt ECO_SPEF=5_3_eco_vt ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_4_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_4_eco_final_repaired ECO_SPEF=5_3_eco_vt ECO_HOLD_MARGIN=4 ECO_SLEW_MARGIN=12 ECO_STAGE=5_5_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift.odb,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_5_eco_final_shift FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-flow-finish: flow-eco-final
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_5_eco_final_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_SS.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_FF.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/elmira_dsm_TT.lib,$(FLOW_RESULTS)/6_final.odb $(FLOW_SETUP) flow/views.tcl,FLOW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)
+flow-finish: flow-eco
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 
 # CI: the flow through global placement, the floorplan check and the early sign-off run
 flow-ci: flow-place check-floorplan check-floorplan-bad flow-early
