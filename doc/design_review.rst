@@ -226,7 +226,10 @@ requirements and the plan. The findings below were shown with worked cases. Resu
      - The sizes table now carries the Clocks section's figure and says that it misses. Shorter
        first-level fan-outs (about six leaves over 30 um) and a check of the leaves' Vt would
        take most of the 40 ps of the far leaves. Open.
-     - ``make check-trunk`` on run 13's finished layout at SS and FF.
+     - ``flow/trunk.tcl`` on run 13's first detailed route with the flow's extraction. Result:
+       ``clk_core`` 396.7 ps at SS, missed, set by region I (K5); the other regions 304 to
+       334 ps, below the placement estimate. Run 13 has no finished layout yet, so
+       ``make check-trunk`` has not run on it.
    * - K2
      - The budget put a 40 ps balance stage on what it called the latest register. By the
        plan's own rule the latest leaf gets none, so the table mixed a near leaf's stage into
@@ -254,13 +257,19 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can
        exceed the 25 ps that the skew figure assumes.
      - Open: a cap on a leaf's diameter.
-     - Trunk report per region in run 13 and sign-off ``clocks`` and ``electrical``.
+     - Trunk report per region in run 13 and sign-off ``clocks`` and ``electrical``. Result:
+       confirmed. Routed, region I spreads 84.3 ps and reaches 396.7 ps at SS: its leaves'
+       registers lie in channels on both sides of the input banks, up to 57 um from their
+       buffer, and the wires run round the banks. Buffers on a macro now move to its nearest
+       side, which did not shorten those leaves (71 um in a tree-stage trial). Open.
    * - K6
      - The plan claimed under 40 ps of skew and quoted 42.5 ps from the trial, and gave no FF
        figure. Stages tuned at SS track FF only approximately.
      - The text now gives the trial's 42.5 ps at SS and 40.4 ps at FF and no bound of its own.
      - ``make check-trunk`` at SS and FF, and sign-off hold at FF on the ``clk_dfe`` to
-       ``clk_core`` paths, in run 13.
+       ``clk_core`` paths, in run 13. Result so far: on run 13's first detailed route
+       ``clk_core`` skew is 106.0 ps at SS and 109.7 ps at FF (region I, K5) and ``clk_dfe``
+       6.9 and 9.9 ps. Sign-off has not run on run 13.
    * - K7
      - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
        the setup formula held only when the late latency was twice the early one.

@@ -150,6 +150,16 @@ record of each run that decided something follows the table.
      - 0 after the clock move's route; the repair's route not finished
      - 112,108
      - not recorded
+   * - 13 sixth-pass (flow 105ce9e)
+     - 2a82cef
+     - first post-route ECO's routing (10,217 markers incremental; 1 marker routed whole), not finished
+     - -26.9 on the first detailed route, flow's extraction; +23.0 after the ECO and SLVT swap, estimate
+     - not recorded
+     - -48.3 on the first detailed route, flow's extraction
+     - 0
+     - 0 after five iterations; the ECO's routing left 1
+     - 112,108
+     - not recorded
 
 Records
 -------
@@ -164,3 +174,4 @@ Records
    third_pass
    fourth_pass
    fifth_pass
+   sixth_pass

@@ -16,12 +16,14 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 The design is not signed off. Figures come from the runs named in the last column;
 `runs/index.rst` has the table of runs and a record of each run that decided something. Run 12
-is the fifth full pass, at RTL 2a82cef, built from a clean folder with the flow of commit
-ea087ae through the first post-route ECO and its routing, then finished to GDS; its whole
-sign-off (`make signoff` at commit ea087ae, whose `signoff run` wrote `runs/signoff.csv`) is
-recorded in `runs/fifth_pass.rst`. The picture shows the cells of
-run 12's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan,
-control pink), the SRAMs in grey and the PLL keep-out in black;
+(RTL 2a82cef, flow ea087ae) is the last layout that was finished to GDS and signed off whole
+(`make signoff`, whose `signoff run` wrote `runs/signoff.csv`; `runs/fifth_pass.rst`). Run 13
+(RTL 2a82cef, flow 105ce9e, then the ECO changes recorded in `runs/sixth_pass.rst`) is the
+first with the clock distribution drawn by `flow/cts.tcl`; it was routed clean once, and its
+clock figures below are measured on that route with the flow's extraction. Its post-route ECO
+and finish had not completed when this was written, so it has no sign-off yet. The picture
+shows the cells of run 12's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D
+green, O cyan, control pink), the SRAMs in grey and the PLL keep-out in black;
 `make picture PICTURE_DB=build/flow/results/6_final.odb` draws it.
 
 | target | specification | measured | run |
@@ -34,8 +36,8 @@ control pink), the SRAMs in grey and the PLL keep-out in black;
 | slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on seven pins at SS (worst 0.363 ns) and one at TT and FF, missed | run 12, sign-off `electrical` |
 | port registers' clock arrival | within 5% of the period of the mean | `clk_core` 19 of 62 registers over, worst 67.1 ps against 47.1 ps; `clk_dfe` one register at 144.6 ps against 94.1 ps, missed | run 12, sign-off `clocks` |
 | SLVT share | at most 28% of cells | 2.81% (3,482 of 123,994 cells) | run 12, `make check-slvt-share` on `6_final` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | 435.8 and 537.0 ps at SS, extracted, missed | run 12, `make check-trunk` on `6_final` |
-| skew within each domain | at most 80 ps | `clk_core` 107.6 ps (SS) and 94.6 ps (FF), `clk_dfe` 160.0 ps (SS) and 134.9 ps (FF), missed | run 12, `make check-trunk` on `6_final` |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 396.7 ps at SS, missed (region I's gearbox leaves and the input banks' leaves; every other region 304 to 334 ps); `clk_dfe` 325.9 ps | run 13, `flow/trunk.tcl` on the first detailed route (`5_route`) with the flow's extraction; run 12's finished layout read 435.8 and 537.0 ps |
+| skew within each domain | at most 80 ps | `clk_core` 106.0 ps (SS) and 109.7 ps (FF), missed; `clk_dfe` 6.9 ps (SS) and 9.9 ps (FF) | run 13, as above; run 12: 107.6 / 94.6 and 160.0 / 134.9 ps |
 | gated standard-cell power | at most 15% of full load | 1.56% (1.39 of 89.0 mW) | run 12, `make check-gated-power` on `6_final` |
 | static IR drop | at most 3% per rail | 2.68% on VDD (18.8 mV) and 2.20% on VSS (15.4 mV) | run 12, sign-off `ir` |
 | layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS | run 12, sign-off `drc` and `lvs` |
@@ -52,7 +54,7 @@ The RTL is frozen at 2a82cef, with the outline (die 213.84 um square, 45,727.5 u
 `doc/plan.rst`; the flow's floorplan stage takes the core side as a fixed setting.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/schedule.rst`), the
-reference model (`model/`), the full RTL at 20 slices, the top-level testbench (eleven runs,
+reference model (`model/`), the full RTL at 20 slices, the top-level testbench (twelve runs,
 all passing on the RTL), coverage (100% of lines, 99.6% of branches) and mutants (29 of 30 and
 17 of 20 caught), both modes' constraints, and the flow through global placement with 16 scan
 chains stitched, checked in CI by the floorplan check, the SLVT share and the early sign-off
@@ -64,21 +66,26 @@ Open, and the design is not signed off:
 - Sign-off leaves `slack`, `electrical` and `clocks` open on run 12 (`signoff/pending`): hold
   misses of 14.4 ps or less at four endpoints and slew over the limit at eight pins, left by
   the rerouting of the first post-route ECO, and port registers whose clock arrives too far
-  from their clock's mean. A second ECO round on the routed database (`make flow-eco-final`,
-  a second use of `flow/eco.tcl`, not yet read by the finish stage) came with commit
-  454f11c: it moves regional tree buffers that stand more than 40 um from their loads'
-  centroid, routes and extracts that, then repairs slew, setup and hold with margins of 10%
-  and 10 ps. In run 12 its clock move routed clean, but the routing of its repair stopped on
-  DRT-1231 at one scan input, and the retry's second attempt was killed when memory ran out
-  beside a sign-off run started by mistake, so it has no finished layout and no sign-off yet
-  (`runs/fifth_pass.rst`). The figures above come from the layout that the finish stage
-  builds without it.
-- The clock misses insertion and skew. In run 12 the DAC lanes 16 to 31 see the clock about
-  66 ps after lanes 0 to 15, since region O's level-two buffer that serves them stands 70 to
-  100 um from their leaves, and two `clk_dfe` capture registers placed 130 um from the others
-  hang on a branch that takes 198 ps. The regional trees below the gates take up to about
-  260 ps against the plan's 130, and trials that moved the trunk taps or changed the tree
-  builder's settings did not reach 350 ps (`runs/fifth_pass.rst`).
+  from their clock's mean. Run 13 has not been signed off.
+- The clock. Run 13's drawn distribution (branches from the entry with repeaters, tree roots
+  where the longest entry-to-register path is shortest, three-level trees, leaf and branch
+  balance) met 350 ps and 80 ps at the tree stage on placement parasitics (`clk_core` 337.9 /
+  42.7 ps, `clk_dfe` 334.1 / 4.4 ps at SS). Routed, `clk_dfe` and every `clk_core` region but
+  one stay inside (304 to 334 ps), while region I's gearbox leaves reach 396.7 ps and the input
+  banks' clock pins 352.3 ps: their buffers were placed on the input banks and legalization
+  moved them up to 58 um from their registers. The leaves' registers lie in channels on both sides of
+  the banks, so their wires run round the banks. `flow/cts.tcl` now moves a buffer that falls on
+  an SRAM to the SRAM's side nearest its registers; tried at the tree stage after run 13 it gave
+  336.4 / 32.1 ps there, but region I's leaves still span up to 71 um across the banks. The
+  next fix is a split that keeps the banks' sides apart, as it already keeps the keep-out's
+  (`runs/sixth_pass.rst`).
+- Run 13's first post-route ECO: incremental routing of the changed nets stalled at 10,217
+  markers, and routing the whole block from its guides left one marker, an M4 wire 0.06 um from
+  the keep-out's edge, that rerouting in its old guide did not move. `flow/eco_route.tcl` now
+  stops on any marker left (FLW-0058) and gives a marker's nets new guides before routing them
+  again; a setup miss of 26.9 ps on a reset path into the DAC lanes is taken by an SLVT swap
+  (`flow/eco_vt.tcl`). The second ECO round (`make flow-eco-final`) is not read by the finish
+  stage and has not run.
 - The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), and so does the four-state run on the RTL. The
   four-state run on the finished netlist first stopped in Icarus on the taps, fill and decaps
@@ -117,6 +124,6 @@ routing and the ECO stage), since results differ between thread counts.
 | `flow/` | the implementation flow, one Tcl file per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks that the sign-off command does not make |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
-| `doc/` | specification, interface, schedule, design review and verification |
+| `doc/` | specification, interface, schedule, design review, verification and integration notes |
 | `runs/` | the run table and run records |
 | `tests/` | test inputs the project writes (`tests/cases/`) and simulation models |
