@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/elmira_dsm.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 -include scripts/checks.mk
 
 .PHONY: test reference reference-vectors function early signoff views clean picture
@@ -48,7 +49,7 @@ signoff: flow-finish
 	$(MAKE) -k $(FINAL_CHECKS_BAD) $(FINAL_DB) || status=1; \
 	exit $$status
 
-views: flow-finish
+views: views-commit
 
 clean:
 	rm -rf build/flow build/signoff build/checks

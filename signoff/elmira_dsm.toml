@@ -128,3 +128,24 @@ reason = "the pclk scan chain ends on a scan_out port, which carries no data in 
 what = "unread_input"
 names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "writes only clear, and only the 20 MISMATCH_MAP bits of pwdata are ever read"
+
+# hand-off views, which make views copies into views/
+[[rebuilt]]
+committed = "views/elmira_dsm.lef"
+built = "build/flow/views/elmira_dsm.lef"
+
+[[rebuilt]]
+committed = "views/elmira_dsm_SS.lib"
+built = "build/flow/views/elmira_dsm_SS.lib"
+
+[[rebuilt]]
+committed = "views/elmira_dsm_TT.lib"
+built = "build/flow/views/elmira_dsm_TT.lib"
+
+[[rebuilt]]
+committed = "views/elmira_dsm_FF.lib"
+built = "build/flow/views/elmira_dsm_FF.lib"
+
+[[rebuilt]]
+committed = "views/elmira_dsm_pins.txt"
+built = "build/flow/views/elmira_dsm_pins.txt"

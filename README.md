@@ -115,6 +115,19 @@ failing case (`scripts/checks.mk`). Every flow stage reruns only when the conten
 changes, and the stage thread counts are pinned in `flow/flow.mk` (8, and 12 for detailed
 routing and the ECO stage), since results differ between thread counts.
 
+`make views` builds the hand-off views from the finished layout, each in an OpenROAD session
+of its own (`flow/views.mk`): the GDS, a LEF abstract whose M1 to M7 obstructions leave the
+PLL keep-out open, Liberty views at SS, TT and FF in `func` written without the ports' driving
+cell, the netlists with and without physical cells, the SPEF, the SDC for `func` and `shift`,
+the pin order and the trunk report at SS and FF. It copies the LEF, the Liberty views, the pin
+order and the trunk reports into `views/`, and sign-off's `rebuilt` check compares those with
+a fresh build. The committed views were made from run 12's finished layout, so they will
+differ from run 13's until `make views` is run on it. `make check-views` compares each
+Liberty view's 1,671 port arcs with the block's own timing of the same paths; on run 12 the
+worst difference was 0.25 ps at every corner against a 2 ps bound, and its bad case (one arc
+50 ps late, `make check-views-bad`) and the LEF read-back's bad case (an obstruction in the
+keep-out, `make check-views-lef-bad`) failed as they must.
+
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `elmira_dsm` |
@@ -126,4 +139,5 @@ routing and the ECO stage), since results differ between thread counts.
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface, schedule, design review, verification and integration notes |
 | `runs/` | the run table and run records |
+| `views/` | the committed hand-off views, made by `make views` |
 | `tests/` | test inputs the project writes (`tests/cases/`) and simulation models |
