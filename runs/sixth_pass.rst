@@ -145,8 +145,13 @@ where the net runs from a buffer at (85.1, 7.8), at the keep-out's west edge, up
 column to a repeater above the keep-out. Routing that net alone again inside its old guide
 (ten more iterations) put it back in the same place, so the stage stopped with FLW-0058 and
 saved nothing. ``flow/eco_route.tcl`` now gives the nets of a marker new guides by an
-incremental global route before routing them again. That version was started at the end of
-the session, and its result is not recorded here.
+incremental global route before routing them again. Started at the end of the session, that
+version repeated the whole-block counts exactly (36,106 down to 1), and its first re-guided
+round went 7, 2, 2, 2, 1, 1, 1, 1 over its first eight iterations, so the new guide did not
+move the wire either; the session ended before its later rounds. The buffer that the net
+leaves from stands 0.2 um from the keep-out's west edge, and the net climbs the trunk column,
+whose tracks the clock branches' double spacing fills. A placement halo along the keep-out, or
+moving that buffer west, is the next thing to try.
 
 Routed clock
 ------------

@@ -83,7 +83,7 @@ Open, and the design is not signed off:
   markers, and routing the whole block from its guides left one marker, an M4 wire 0.06 um from
   the keep-out's edge, that rerouting in its old guide did not move. `flow/eco_route.tcl` now
   stops on any marker left (FLW-0058) and gives a marker's nets new guides before routing them
-  again; a setup miss of 26.9 ps on a reset path into the DAC lanes is taken by an SLVT swap
+  again, which did not move that wire in its first round either; a setup miss of 26.9 ps on a reset path into the DAC lanes is taken by an SLVT swap
   (`flow/eco_vt.tcl`). The second ECO round (`make flow-eco-final`) is not read by the finish
   stage and has not run.
 - The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
@@ -104,7 +104,7 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME it took 17.1 minutes (1,027 s) at commit b310506, with
+From a clean checkout with an empty HOME it took 17.8 minutes (1,065 s) at commit ed57ae9, with
 the function checks running beside the flow.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
