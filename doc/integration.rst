@@ -40,10 +40,10 @@ The keep-out is a fifth of the die's width and a quarter of its height, with its
 rounded up to half a row above a rail. The flow puts a placement blockage and routing
 blockages on M1 to M7 over it and splits the rows around it. On run 12's finished layout
 (``6_final.def``) no cell, no signal wire and no M1 to M7 supply shape lies inside it, and only
-the VDD and VSS straps on M8 and M9 cross it. Note that run 12's LEF abstract
-(``write_abstract_lef -bloat_occupied_layers``) covers the whole outline on M1 to M9 with
-obstructions, keep-out included, so the chip's tools will see the keep-out as occupied until
-the abstract leaves it open.
+the VDD and VSS straps on M8 and M9 cross it. The LEF abstract in ``views/`` leaves the keep-out
+open on M1 to M7: its obstructions there are three rectangles around it, the M8 straps are
+written as obstructions as they lie and the M9 straps as VDD and VSS pin shapes, and its
+read-back finds nothing of the block over the keep-out below M8.
 
 Pins
 ----
@@ -500,11 +500,20 @@ no test patterns.
 Hand-off views
 --------------
 
-``make views`` writes the views into the flow's results folder: the GDS (``6_final.gds``), the
-LEF abstract (``elmira_dsm.lef``), Liberty views at SS, FF and TT (``elmira_dsm_SS.lib`` and so
-on), the netlists with and without supply pins, and the SPEF of the flow's extraction. The
-constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the trunk report
-(``make check-trunk``) lists each regional gate's clock arrival. The platform has no layout for
+``make views`` builds the views from the finished layout, one OpenROAD session each, in
+``build/flow/views/`` and copies the small ones into ``views/``: the LEF abstract
+(``elmira_dsm.lef``), Liberty views at SS, TT and FF in ``func`` written without the ports'
+driving cell and output load (``elmira_dsm_SS.lib`` and so on), the pin order
+(``elmira_dsm_pins.txt``) and the trunk report at SS and FF. The GDS (``6_final.gds``), the
+netlists with and without supply pins and without taps, fill and decaps (``6_final_logic.v``)
+and the SPEF of the one extraction corner the platform's rules hold stay in the results
+folder. The constraints for the integrator are built as ``elmira_dsm_func.sdc`` and
+``elmira_dsm_shift.sdc``, with every budget's reference register named, since
+``constraints/*.sdc`` read a script of the sign-off installation. The Liberty views carry no
+on-chip variation, and their clock-to-output is the late arrival only (about 20 ps later than
+the early one at SS on ``dac_lane[0]``), so hold at the top on the outputs is pessimistic and
+setup on the inputs is about 25 ps optimistic at SS. The committed views come from run 12's
+layout. The platform has no layout for
 the SRAMs, so the GDS holds the eight ``fakeram`` instances as empty cells. The SRAMs also have
 only a typical timing view, which the constraints derate by 10% instead of 5%, so every figure
 on an SRAM path is an estimate.
@@ -524,4 +533,3 @@ The block is not signed off. These items stand open on run 12 (``signoff/pending
   figures given to the chip will change when these are fixed.
 * A second post-route ECO round, which moves regional tree buffers and repairs hold and slew
   with margins, has not finished, so it has no layout and no sign-off.
-* The LEF abstract obstructs the keep-out on every layer.
