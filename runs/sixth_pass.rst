@@ -147,8 +147,9 @@ column to a repeater above the keep-out. Routing that net alone again inside its
 saved nothing. ``flow/eco_route.tcl`` now gives the nets of a marker new guides by an
 incremental global route before routing them again. Started at the end of the session, that
 version repeated the whole-block counts exactly (36,106 down to 1), and its first re-guided
-round went 7, 2, 2, 2, 1, 1, 1, 1 over its first eight iterations, so the new guide did not
-move the wire either; the session ended before its later rounds. The buffer that the net
+round went 7, 2, 2, 2, 1, 1, 1, 1, 1, 1 and its second and third rounds ended on the same
+marker, so the new guide did not move the wire either, and the stage stopped with FLW-0058
+after saving the layout for inspection. The buffer that the net
 leaves from stands 0.2 um from the keep-out's west edge, and the net climbs the trunk column,
 whose tracks the clock branches' double spacing fills. A placement halo along the keep-out, or
 moving that buffer west, is the next thing to try.
@@ -227,6 +228,9 @@ Before and after
    * - Setup on the flow's extraction of the first detailed route
      - +27.4 ps
      - -26.9 ps (reset path into the DAC lanes)
+
+The picture in the README (``doc/layout.png``) shows run 13's first detailed route, drawn by
+``make picture PICTURE_DB=build/flow/results/5_route.odb``.
 
 Not run in this session: the finish stage on run 13, the hand-off views from it, the whole
 sign-off and the project's own checks on its finished layout. The sign-off figures in the

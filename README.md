@@ -21,10 +21,12 @@ The design is not signed off. Figures come from the runs named in the last colum
 (RTL 2a82cef, flow 105ce9e, then the ECO changes recorded in `runs/sixth_pass.rst`) is the
 first with the clock distribution drawn by `flow/cts.tcl`; it was routed clean once, and its
 clock figures below are measured on that route with the flow's extraction. Its post-route ECO
-and finish had not completed when this was written, so it has no sign-off yet. The picture
-shows the cells of run 12's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D
-green, O cyan, control pink), the SRAMs in grey and the PLL keep-out in black;
-`make picture PICTURE_DB=build/flow/results/6_final.odb` draws it.
+stopped on one routing marker at the keep-out's edge, so it has no finished layout and no
+sign-off yet. The picture
+shows the cells of run 13's first detailed route by region (S0 red, S1 orange, S2 purple, I
+blue, D green, O cyan, control pink), the SRAMs in grey and the PLL keep-out in black; region
+I's registers stand in the channels between the input banks, which is where its clock leaves
+run long. `make picture PICTURE_DB=build/flow/results/5_route.odb` draws it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,7 +85,7 @@ Open, and the design is not signed off:
   markers, and routing the whole block from its guides left one marker, an M4 wire 0.06 um from
   the keep-out's edge, that rerouting in its old guide did not move. `flow/eco_route.tcl` now
   stops on any marker left (FLW-0058) and gives a marker's nets new guides before routing them
-  again, which did not move that wire in its first round either; a setup miss of 26.9 ps on a reset path into the DAC lanes is taken by an SLVT swap
+  again, which did not move that wire in any of its three rounds, so the stage stopped there; a setup miss of 26.9 ps on a reset path into the DAC lanes is taken by an SLVT swap
   (`flow/eco_vt.tcl`). The second ECO round (`make flow-eco-final`) is not read by the finish
   stage and has not run.
 - The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
