@@ -8,7 +8,7 @@ foreach corner $corner_names {
 }
 set ::clock_tree_built 1
 
-# The block's SDC sources the sign-off command's own helper to put each port budget on the
+# The block's SDC sources a script of the sign-off installation to put each port budget on the
 # register nearest its clock's mean arrival. Outside this machine that file is missing, so the
 # view is written back with the chosen register named as each budget's reference pin. Shift is
 # read as sign-off reads it, with scan_en held at 1.
