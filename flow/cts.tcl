@@ -113,6 +113,14 @@ proc off_macros {x y toward_x toward_y} {
     }
     return [expr {$best eq "" ? [list $x $y] : $best}]
 }
+# A location in the keep-out moves just above it, one on an SRAM off the SRAM.
+proc free_location {x y toward_x toward_y} {
+    global keepout_x0 keepout_x1 keepout_y1
+    if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
+        set y [expr {$keepout_y1 + 1.0}]
+    }
+    return [off_macros $x $y $toward_x $toward_y]
+}
 
 # SRAM clock pins
 # They leave the clock nets now and join their region's tree at the leaf level afterwards:
@@ -344,21 +352,17 @@ proc split_points {points parts} {
         [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 proc box_middle {points} {
-    global keepout_x0 keepout_x1 keepout_y1
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
     set ys [lsort -real [lmap point $points {lindex $point 2}]]
     set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
     set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
-        set y [expr {$keepout_y1 + 1.0}]
-    }
     lassign [centroid $points] centre_x centre_y
-    return [off_macros $x $y $centre_x $centre_y]
+    return [free_location $x $y $centre_x $centre_y]
 }
 # An edge longer than the trunk segment gets repeaters on its way, across first where it starts
 # above the keep-out and down first elsewhere.
 proc tree_edge {input location name} {
-    global trunk_segment trunk_buffer_cell keepout_x0 keepout_x1 keepout_y1
+    global trunk_segment trunk_buffer_cell keepout_y1
     lassign [inst_location [[$input getFirstOutput] getInst]] x0 y0
     lassign $location x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -376,10 +380,7 @@ proc tree_edge {input location name} {
             set x [expr {[lindex $corner 0] + $part * ($x1 - [lindex $corner 0])}]
             set y [expr {[lindex $corner 1] + $part * ($y1 - [lindex $corner 1])}]
         }
-        if {$x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
-            set y [expr {$keepout_y1 + 1.0}]
-        }
-        lassign [off_macros $x $y $x1 $y1] x y
+        lassign [free_location $x $y $x1 $y1] x y
         set inst [clock_buffer $input {} [list $x $y] ${name}_repeater_$stage $trunk_buffer_cell]
         set input [[$inst findITerm Y] getNet]
     }

@@ -14,10 +14,14 @@ set reroute [expr {$property eq "NULL" ? 1 : [$property getValue]}]
 # Every signal net is routed again from its guides. Routing only the changed nets and their
 # neighbours stalled at 10,217 markers in run 13, after a pin without access point; the first
 # detailed route of that run, from the same guides, ended clean in 23 minutes.
+proc take_up_signal_wire {net} {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        take_up_wire $net
+    }
+}
 if {$reroute} {
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        take_up_wire $net
+        take_up_signal_wire $net
     }
 }
 
@@ -61,6 +65,9 @@ if {$property ne "NULL"} {
 # Nets named in a marker that routing left get new guides and are routed again, three times at
 # most. In run 13 one M4 wire ran 0.06 um from the keep-out's edge, up the trunk column, after
 # ten iterations, and routing it again inside its old guide put it back there.
+proc marker_count {report} {
+    return [regexp -all -line {^violation type:} [exec cat $report]]
+}
 proc marker_nets {report} {
     set nets {}
     foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
@@ -70,29 +77,25 @@ proc marker_nets {report} {
     }
     return [lsort -unique $nets]
 }
-set markers 0
-if {$reroute} {
-    for {set round 1} {$round <= 3} {incr round} {
-        set markers [regexp -all -line {^violation type:} [exec cat $reports_dir/${stage}_drc.rpt]]
-        if {!$markers} break
-        set nets [marker_nets $reports_dir/${stage}_drc.rpt]
-        utl::warn FLW 59 "$markers markers left; [llength $nets] nets routed again: [lrange $nets 0 9]"
-        set ruled_nets [take_off_rules]
-        global_route -start_incremental
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                take_up_wire $net
-            }
+set markers [expr {$reroute ? [marker_count $reports_dir/${stage}_drc.rpt] : 0}]
+for {set round 1} {$markers && $round <= 3} {incr round} {
+    set nets [marker_nets $reports_dir/${stage}_drc.rpt]
+    utl::warn FLW 59 "$markers markers left; [llength $nets] nets routed again: [lrange $nets 0 9]"
+    set ruled_nets [take_off_rules]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
         }
-        global_route -end_incremental
-        put_back_rules $ruled_nets
-        tee -file $reports_dir/${stage}_marker_route_$round.log $command
-        set markers [regexp -all -line {^violation type:} [exec cat $reports_dir/${stage}_drc.rpt]]
+        if {$net ne "NULL"} {
+            take_up_signal_wire $net
+        }
     }
+    global_route -end_incremental
+    put_back_rules $ruled_nets
+    tee -file $reports_dir/${stage}_marker_route_$round.log $command
+    set markers [marker_count $reports_dir/${stage}_drc.rpt]
 }
 
 filler_placement $fill_cells
