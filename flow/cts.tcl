@@ -342,14 +342,138 @@ proc split_points {points parts} {
         set first [expr {max(1, min($parts - 1, int(round($parts * double([llength $east]) / $count))))}]
         return [concat [split_points $east $first] [split_points $rest [expr {$parts - $first}]]]
     }
+    # Then the cut: equal counts across the longer side of the box, unless that leaves registers
+    # on both sides of an SRAM in one part. In run 13, leaves whose registers lay in the channels
+    # on both sides of an input bank stood up to 57 um from them, and their routed wires ran
+    # round the bank (region I, 84 ps of spread). Cuts from a tenth to nine tenths of the count
+    # along either side are tried, and the nearest to the equal cut that parts no register
+    # from its neighbours by an SRAM is taken; the parts below it get buffers in proportion.
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
     set ys [lsort -real [lmap point $points {lindex $point 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
+    set long_axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set first [expr {$parts / 2}]
-    set cut [expr {max(1, min($count - 1, int(round($count * double($first) / $parts))))}]
-    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-        [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]]
+    set equal [expr {double($first) / $parts}]
+    set macros [macros_among $points]
+    set best ""
+    foreach axis [list $long_axis [expr {3 - $long_axis}]] {
+        set sorted [lsort -real -index $axis $points]
+        set fractions [expr {[llength $macros] ? {0.5 0.1 0.15 0.2 0.25 0.3 0.35 0.4 0.45 0.55 0.6 0.65 0.7 0.75 0.8 0.85 0.9} : {0.5}}]
+        foreach fraction $fractions {
+            set target [expr {$fraction == 0.5 ? $equal : $fraction}]
+            set cut [expr {max(1, min($count - 1, int(round($count * $target))))}]
+            set low [lrange $sorted 0 [expr {$cut - 1}]]
+            set high [lrange $sorted $cut end]
+            set cost [expr {10 * (([across_macro $low $macros] ne "") + ([across_macro $high $macros] ne ""))
+                + abs(double($cut) / $count - $equal) + ($axis == $long_axis ? 0.0 : 0.01)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $cut $low $high]
+            }
+        }
+        if {![llength $macros]} break
+    }
+    lassign $best cost cut low high
+    if {$cut != max(1, min($count - 1, int(round($count * $equal))))} {
+        set first [expr {max(1, min($parts - 1, int(round($parts * double($cut) / $count))))}]
+    }
+    return [concat [split_points $low $first] [split_points $high [expr {$parts - $first}]]]
+}
+# The SRAMs that overlap the box of some registers
+proc macros_among {points} {
+    global macro_boxes
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set macros {}
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > [lindex $xs 0] && $x0 < [lindex $xs end] && $y1 > [lindex $ys 0] && $y0 < [lindex $ys end]} {
+            lappend macros $box
+        }
+    }
+    return $macros
+}
+# An SRAM that stands between some of the registers, as {axis box}: some west and some east of
+# it within its height (axis 1), or some south and some north of it within its width (axis 2)
+proc across_macro {points macros} {
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        set sides 0
+        foreach point $points {
+            lassign $point iterm x y
+            if {$y > $y0 && $y < $y1} {
+                if {$x < $x0} {
+                    set sides [expr {$sides | 1}]
+                } elseif {$x > $x1} {
+                    set sides [expr {$sides | 2}]
+                }
+            } elseif {$x > $x0 && $x < $x1} {
+                if {$y < $y0} {
+                    set sides [expr {$sides | 4}]
+                } elseif {$y > $y1} {
+                    set sides [expr {$sides | 8}]
+                }
+            }
+            if {($sides & 3) == 3} {
+                return [list 1 $box]
+            }
+            if {($sides & 12) == 12} {
+                return [list 2 $box]
+            }
+        }
+    }
+    return ""
+}
+# Registers split at the middle of each SRAM that stands between them, until none does
+proc macro_groups {points} {
+    set across [across_macro $points [macros_among $points]]
+    if {$across eq ""} {
+        return [list $points]
+    }
+    lassign $across axis box
+    lassign $box x0 y0 x1 y1
+    set middle [expr {$axis == 1 ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    set low {}
+    set high {}
+    foreach point $points {
+        if {[lindex $point $axis] < $middle} {
+            lappend low $point
+        } else {
+            lappend high $point
+        }
+    }
+    return [concat [macro_groups $low] [macro_groups $high]]
+}
+# A leaf's registers: split by the SRAMs between them, then at the widest gap along the longer
+# side of their box while its half perimeter exceeds leaf_span. Equal-count splits leave a
+# few registers far from the rest: in a tree-stage trial, a region S1 leaf served registers
+# in the trunk column 47 um below the others.
+set leaf_span 50.0
+proc leaf_groups {points} {
+    global leaf_span
+    set groups {}
+    foreach group [macro_groups $points] {
+        set xs [lsort -real [lmap point $group {lindex $point 1}]]
+        set ys [lsort -real [lmap point $group {lindex $point 2}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        if {[llength $group] < 2 || $width + $height <= $leaf_span} {
+            lappend groups $group
+            continue
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -real -index $axis $group]
+        set cut 1
+        set widest -1.0
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        set groups [concat $groups [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+            [leaf_groups [lrange $sorted $cut end]]]
+    }
+    return $groups
 }
 proc box_middle {points} {
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
@@ -391,8 +515,22 @@ proc tree_node {points level input location name branch} {
     set cell [lindex $tree_cells $level]
     set input [tree_edge $input $location $name]
     if {$level == $tree_levels - 1} {
-        set inst [clock_buffer $input [lmap point $points {lindex $point 0}] $location $name $cell]
-        dict lappend tree_leaves $branch $inst
+        # A leaf whose registers an SRAM parts, or which spans more than leaf_span, becomes a
+        # leaf for each group, each at its own box's middle: the splits above count registers
+        # and can leave a few across a bank or far from the rest.
+        set groups [leaf_groups $points]
+        if {[llength $groups] == 1} {
+            set inst [clock_buffer $input [lmap point $points {lindex $point 0}] $location $name $cell]
+            dict lappend tree_leaves $branch $inst
+            return
+        }
+        set index 0
+        foreach group $groups {
+            set inst [clock_buffer $input [lmap point $group {lindex $point 0}] [box_middle $group] \
+                ${name}_side_$index $cell]
+            dict lappend tree_leaves $branch $inst
+            incr index
+        }
         return
     }
     set inst [clock_buffer $input {} $location $name $cell]
@@ -422,7 +560,8 @@ dict for {name root} $roots {
 }
 
 # SRAMs hang on their region's tree at the leaf level, each on a leaf buffer of its own beside
-# its clock pin, driven by the nearest buffer of the level above the leaves.
+# its clock pin, driven by the nearest buffer of the level above the leaves if one stands within
+# 30 um.
 set sram_index 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
@@ -450,8 +589,28 @@ foreach entry $sram_clocks {
             set best_distance $distance
         }
     }
-    dict lappend tree_leaves $branch [clock_buffer [[$best findITerm Y] getNet] [list $iterm] \
-        [off_macros $sram_x $sram_y $sram_x $sram_y] clock_sram_$sram_index $leaf_cell]
+    set location [off_macros $sram_x $sram_y $sram_x $sram_y]
+    set input [[$best findITerm Y] getNet]
+    if {$best_distance > 30.0} {
+        # No buffer of that level stands near the SRAM: it gets a path of its own from the
+        # tree's root, with the same buffer levels as the registers. In run 13 the input banks'
+        # pins on the row's top edge lay 36 to 86 um from the nearest such buffer.
+        foreach node [dict get $tree_nodes $branch] {
+            lassign $node level inst
+            if {$level == 0} {
+                set input [[$inst findITerm Y] getNet]
+            }
+        }
+        lassign $location x y
+        set near [free_location $x [expr {$y - 1.5}] $x $y]
+        for {set level 1} {$level < $tree_levels - 1} {incr level} {
+            set name clock_sram_${sram_index}_$level
+            set input [tree_edge $input $near $name]
+            set inst [clock_buffer $input {} $near $name [lindex $tree_cells $level]]
+            set input [[$inst findITerm Y] getNet]
+        }
+    }
+    dict lappend tree_leaves $branch [clock_buffer $input [list $iterm] $location clock_sram_$sram_index $leaf_cell]
     dict lappend branch_sinks $branch [list [[$iterm getInst] getName] clk]
     incr sram_index
 }
@@ -563,10 +722,15 @@ set padded 0
 dict for {name leaves} $tree_leaves {
     if {$name eq "A"} continue
     set means [dict create]
+    set reach 0.0
     foreach leaf $leaves {
         set pins {}
+        lassign [inst_location $leaf] leaf_x leaf_y
         foreach iterm [loads_of [[$leaf findITerm Y] getNet]] {
             lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [inst_location [$iterm getInst]] x y
+            set reach [expr {max($reach, abs($x - $leaf_x) + abs($y - $leaf_y))}]
         }
         set mean [mean_arrival $pins]
         if {$mean ne ""} {
@@ -578,7 +742,8 @@ dict for {name leaves} $tree_leaves {
     dict for {leaf mean} $means {
         incr padded [delay_ahead $leaf [expr {$latest - $mean}]]
     }
-    utl::info FLW 78 [format "tree %s: leaf means %.1f to %.1f ps" $name $earliest $latest]
+    utl::info FLW 78 [format "tree %s: leaf means %.1f to %.1f ps, farthest register %.1f um from its leaf buffer" \
+        $name $earliest $latest $reach]
 }
 utl::info FLW 79 "$padded leaf delay stages"
 

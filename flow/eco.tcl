@@ -109,60 +109,19 @@ foreach inst $released {
 check_placement -verbose
 global_connect
 
-# Wires of new nets and of nets whose pins changed or moved are routed again, and so are the
-# nets of every cell within 3 um of a new, moved or resized cell. The router computes pin access
-# afresh beside such a cell, and with the old wires of its neighbours' nets in place it found
-# none for a neighbour's pin (DRT-1231).
+# New nets and nets whose pins changed or moved lose their wires ahead of the incremental
+# global route, which gives them new guides. flow/eco_route.tcl then routes every signal net
+# again from the guides.
 set reroute [dict create]
 dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     dict set reroute $name 1
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
+dict for {name value} $reroute {
+    take_up_wire [$block findNet $name]
 }
-set reach [ord::microns_to_dbu 3.0]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $locations $name] eq [$inst getLocation]} continue
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $rows $y]} continue
-        foreach other [dict get $rows $y] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                if {![dict exists $reroute [$net getName]]} {
-                    dict set reroute [$net getName] 2
-                    incr neighbours
-                }
-            }
-        }
-    }
-}
-# Changed nets lose their wires ahead of the incremental global route, which gives them new
-# guides. Neighbours' nets keep their guides and lose their wires after it: taken up before it,
-# 9,316 nets kept the incremental route busy for over 35 minutes, against a few for 1,796.
-proc take_up {reroute kind} {
-    set count 0
-    dict for {name value} $reroute {
-        if {$value != $kind} continue
-        take_up_wire [[ord::get_db_block] findNet $name]
-        incr count
-    }
-    return $count
-}
-set changed [take_up $reroute 1]
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
-take_up $reroute 2
-utl::info FLW 51 "$changed changed nets and $neighbours nets beside changed cells to route again"
+utl::info FLW 51 "[dict size $reroute] changed nets to route again"
 put_back_rules $ruled_nets
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data
 # and parasitics of this one: with them, routing reached 43 GB on a 47 GB machine.
