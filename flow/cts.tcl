@@ -122,6 +122,51 @@ proc free_location {x y toward_x toward_y} {
     return [off_macros $x $y $toward_x $toward_y]
 }
 
+# The SRAMs that overlap the box of some registers
+proc macros_among {points} {
+    global macro_boxes
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set macros {}
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > [lindex $xs 0] && $x0 < [lindex $xs end] && $y1 > [lindex $ys 0] && $y0 < [lindex $ys end]} {
+            lappend macros $box
+        }
+    }
+    return $macros
+}
+# An SRAM that stands between some of the registers, as {axis box}: some west and some east of
+# it within its height (axis 1), or some south and some north of it within its width (axis 2)
+proc across_macro {points macros} {
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        set sides 0
+        foreach point $points {
+            lassign $point iterm x y
+            if {$y > $y0 && $y < $y1} {
+                if {$x < $x0} {
+                    set sides [expr {$sides | 1}]
+                } elseif {$x > $x1} {
+                    set sides [expr {$sides | 2}]
+                }
+            } elseif {$x > $x0 && $x < $x1} {
+                if {$y < $y0} {
+                    set sides [expr {$sides | 4}]
+                } elseif {$y > $y1} {
+                    set sides [expr {$sides | 8}]
+                }
+            }
+            if {($sides & 3) == 3} {
+                return [list 1 $box]
+            }
+            if {($sides & 12) == 12} {
+                return [list 2 $box]
+            }
+        }
+    }
+    return ""
+}
 # SRAM clock pins
 # They leave the clock nets now and join their region's tree at the leaf level afterwards:
 # on a leaf with flops, the 25 fF clock pin made the SRAM the latest sink.
@@ -154,7 +199,6 @@ set apb_clock [clock_net_of u_clkmux_apb.u_mux Y]
 # back to them: region S2's registers east of the keep-out saw it after 280 um of wire, where
 # 150 um reach them.
 proc tree_root {points} {
-    global trunk_x entry_y keepout_y1 port_x
     lassign [centroid $points] centre_x centre_y
     set extremes {}
     foreach {a b} {1 1 1 -1 -1 1 -1 -1} {
@@ -164,6 +208,27 @@ proc tree_root {points} {
     }
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
     set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    # Registers on both sides of an SRAM take their root outside the SRAM's height, where the
+    # wires to both sides need not cross it. In run 14 region I's root stood in a channel
+    # between input banks, and its routed net went 45 um down under the bank row and back up
+    # the other channels, 74 ps to the far ones at SS.
+    set barred {}
+    foreach box [macros_among $points] {
+        if {[lindex [across_macro $points [list $box]] 0] == 1} {
+            lappend barred [list [expr {[lindex $box 1] - 1.0}] [expr {[lindex $box 3] + 1.0}]]
+        }
+    }
+    set best ""
+    if {$barred ne ""} {
+        set best [tree_root_search $points $extremes $xs $ys $centre_x $centre_y $barred]
+    }
+    if {$best eq ""} {
+        set best [tree_root_search $points $extremes $xs $ys $centre_x $centre_y {}]
+    }
+    return $best
+}
+proc tree_root_search {points extremes xs ys centre_x centre_y barred} {
+    global trunk_x entry_y keepout_y1 port_x
     set start_x [dict get $port_x clk_core]
     set best ""
     set best_cost 1e9
@@ -171,6 +236,13 @@ proc tree_root {points} {
         for {set y [expr {max([lindex $ys 0], $keepout_y1 + 1.0)}]} {$y <= max([lindex $ys end], $keepout_y1 + 1.0)} \
                 {set y [expr {$y + 2.0}]} {
             if {[on_macro $x $y] ne ""} continue
+            set inside 0
+            foreach range $barred {
+                if {$y > [lindex $range 0] && $y < [lindex $range 1]} {
+                    set inside 1
+                }
+            }
+            if {$inside} continue
             set reach 0.0
             foreach {extreme a b} $extremes {
                 set reach [expr {max($reach, $extreme - $a * $x - $b * $y)}]
@@ -377,51 +449,6 @@ proc split_points {points parts} {
     }
     return [concat [split_points $low $first] [split_points $high [expr {$parts - $first}]]]
 }
-# The SRAMs that overlap the box of some registers
-proc macros_among {points} {
-    global macro_boxes
-    set xs [lsort -real [lmap point $points {lindex $point 1}]]
-    set ys [lsort -real [lmap point $points {lindex $point 2}]]
-    set macros {}
-    foreach box $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > [lindex $xs 0] && $x0 < [lindex $xs end] && $y1 > [lindex $ys 0] && $y0 < [lindex $ys end]} {
-            lappend macros $box
-        }
-    }
-    return $macros
-}
-# An SRAM that stands between some of the registers, as {axis box}: some west and some east of
-# it within its height (axis 1), or some south and some north of it within its width (axis 2)
-proc across_macro {points macros} {
-    foreach box $macros {
-        lassign $box x0 y0 x1 y1
-        set sides 0
-        foreach point $points {
-            lassign $point iterm x y
-            if {$y > $y0 && $y < $y1} {
-                if {$x < $x0} {
-                    set sides [expr {$sides | 1}]
-                } elseif {$x > $x1} {
-                    set sides [expr {$sides | 2}]
-                }
-            } elseif {$x > $x0 && $x < $x1} {
-                if {$y < $y0} {
-                    set sides [expr {$sides | 4}]
-                } elseif {$y > $y1} {
-                    set sides [expr {$sides | 8}]
-                }
-            }
-            if {($sides & 3) == 3} {
-                return [list 1 $box]
-            }
-            if {($sides & 12) == 12} {
-                return [list 2 $box]
-            }
-        }
-    }
-    return ""
-}
 # Registers split at the middle of each SRAM that stands between them, until none does
 proc macro_groups {points} {
     set across [across_macro $points [macros_among $points]]
@@ -539,8 +566,14 @@ proc tree_node {points level input location name branch} {
     set below [expr {$tree_levels - 1 - $level}]
     set leaves [expr {ceil(double([llength $points]) / $leaf_size)}]
     set parts [expr {max(1, min([llength $points], int(ceil(pow($leaves, 1.0 / $below) - 1e-6))))}]
-    set index 0
+    # A part that an SRAM parts becomes a child for each side: in run 14 the routed edges from
+    # region I's level-one buffers to leaves across an input bank ran round the bank row.
+    set children {}
     foreach part [split_points $points $parts] {
+        set children [concat $children [macro_groups $part]]
+    }
+    set index 0
+    foreach part $children {
         tree_node $part [expr {$level + 1}] $net [box_middle $part] ${name}_$index $branch
         incr index
     }
