@@ -229,7 +229,8 @@ requirements and the plan. The findings below were shown with worked cases. Resu
      - ``flow/trunk.tcl`` on run 13's first detailed route with the flow's extraction. Result:
        ``clk_core`` 396.7 ps at SS, missed, set by region I (K5); the other regions 304 to
        334 ps, below the placement estimate. Run 13 has no finished layout yet, so
-       ``make check-trunk`` has not run on it.
+       ``make check-trunk`` has not run on it. Run 15's finished layout (``make check-trunk``):
+       ``clk_core`` 352.5 ps at SS, missed by 2.5 ps, set by region S0; 251.6 ps at FF.
    * - K2
      - The budget put a 40 ps balance stage on what it called the latest register. By the
        plan's own rule the latest leaf gets none, so the table mixed a near leaf's stage into
@@ -256,12 +257,20 @@ requirements and the plan. The findings below were shown with worked cases. Resu
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
        45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can
        exceed the 25 ps that the skew figure assumes.
-     - Open: a cap on a leaf's diameter.
+     - A leaf whose registers an SRAM parts is split at the SRAM's middle, and one whose
+       registers' box exceeds 50 um of half perimeter at its widest gap; every node's part that
+       an SRAM parts becomes a child for each side; a tree with registers on both sides of an
+       SRAM takes its root outside the SRAM's height (``flow/cts.tcl``, runs 14 and 15).
      - Trunk report per region in run 13 and sign-off ``clocks`` and ``electrical``. Result:
        confirmed. Routed, region I spreads 84.3 ps and reaches 396.7 ps at SS: its leaves'
        registers lie in channels on both sides of the input banks, up to 57 um from their
        buffer, and the wires run round the banks. Buffers on a macro now move to its nearest
-       side, which did not shorten those leaves (71 um in a tree-stage trial). Open.
+       side, which did not shorten those leaves (71 um in a tree-stage trial). With the leaf
+       split (run 14) the farthest register stands 17.2 um from its leaf buffer in region I and
+       27.7 um anywhere (FLW-0078), but routed, region I still reached 387.7 ps, now through its
+       root net, which ran under the bank row and back. With the root below the bank row
+       (run 15), routed on ``5_route``: region I 321.8 to 347.5 ps (25.7 ps), ``clk_core``
+       354.2 / 63.6 ps at SS and 250.1 / 46.4 ps at FF (``runs/seventh_pass.rst``).
    * - K6
      - The plan claimed under 40 ps of skew and quoted 42.5 ps from the trial, and gave no FF
        figure. Stages tuned at SS track FF only approximately.
@@ -269,7 +278,10 @@ requirements and the plan. The findings below were shown with worked cases. Resu
      - ``make check-trunk`` at SS and FF, and sign-off hold at FF on the ``clk_dfe`` to
        ``clk_core`` paths, in run 13. Result so far: on run 13's first detailed route
        ``clk_core`` skew is 106.0 ps at SS and 109.7 ps at FF (region I, K5) and ``clk_dfe``
-       6.9 and 9.9 ps. Sign-off has not run on run 13.
+       6.9 and 9.9 ps. Sign-off has not run on run 13. Run 15's finished layout:
+       ``clk_core`` 63.0 ps at SS and 47.9 ps at FF, ``clk_dfe`` 14.8 and 16.0 ps, met; sign-off
+       hold at FF misses by 0.1 to 1.6 ps on four ``func`` endpoints, all between ``clk_core``
+       slice registers; no ``clk_dfe`` to ``clk_core`` path is among them.
    * - K7
      - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
        the setup formula held only when the late latency was twice the early one.

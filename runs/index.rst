@@ -160,6 +160,26 @@ record of each run that decided something follows the table.
      - 0 after five iterations; the ECO's routing left 1
      - 112,108
      - not recorded
+   * - 14 seventh-pass (flow 576aed6)
+     - 2a82cef
+     - ECO routing (371 markers), stopped
+     - +14.7 on the first detailed route, flow's extraction
+     - not recorded
+     - -50.2 on the first detailed route, flow's extraction
+     - 0
+     - 0 after seven iterations; the ECO's routing did not converge
+     - 112,108
+     - not recorded
+   * - 15 seventh-pass (flow bc29ede)
+     - 2a82cef
+     - GDS and sign-off (SIGNOFF FAIL: routing; open: slack, clocks, electrical)
+     - +18.6 (sign-off)
+     - 0.0
+     - -1.6 at FF (sign-off)
+     - 0
+     - 1 router marker at the keep-out's edge; drc and lvs pass on the GDS
+     - 112,100
+     - 15,735
 
 Records
 -------
@@ -175,3 +195,4 @@ Records
    fourth_pass
    fifth_pass
    sixth_pass
+   seventh_pass
