@@ -252,7 +252,9 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        against the 15% limit.
      - None yet; the reader proposed clocking the enable registers from leaves of the control
        tree, which would remove the tap stages.
-     - ``make check-gated-power`` on run 13.
+     - ``make check-gated-power`` on run 13, which had no finished layout. On run 15's finished
+       layout it read 1.71% of full load (1.35 of 79.0 mW); whether the activity it uses reaches
+       the always-on clock stages has not been read, so the finding stays open.
    * - K5
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
        45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can

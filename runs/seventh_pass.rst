@@ -198,3 +198,8 @@ B2 pins and their select inverters straight from its port (0.371 ns at SS): the 
 Seven data pins lie 2 to 25 ps over at SS. The flow's own checks after it: ``make check-trunk``
 failed (``clk_core`` 352.5 ps at SS, the pending row), ``make check-slvt-share`` passed
 (1.23%, 1,478 of 120,273 cells).
+``make check-gated-power`` passed (1.71% of full load, 1.35 of 79.0 mW).
+``make check-scan-flush`` passed (16 chains, 15,689 flops, longest 1,613, 1,536 bits checked,
+no mismatch), and the four-state runs on the RTL and on the finished netlist passed. Of the
+checks' failing cases that ``make signoff`` runs next, ``check-slvt-share-bad`` failed as it
+must (40.87%); the rest had not ended when these records were written.

@@ -38,7 +38,7 @@ PICTURE_DB=build/flow/results/6_final.odb` draws it.
 | SLVT share | at most 28% of cells | 1.23% (1,478 of 120,273 cells) | run 15, `make check-slvt-share` on `6_final` |
 | insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 352.5 ps at SS (region S0), missed by 2.5 ps; 251.6 ps at FF; `clk_dfe` 339.6 ps (SS) and 234.3 ps (FF) | run 15, `views/trunk_SS.rpt` and `views/trunk_FF.rpt` (`make check-trunk`) |
 | skew within each domain | at most 80 ps | `clk_core` 63.0 ps (SS) and 47.9 ps (FF); `clk_dfe` 14.8 ps (SS) and 16.0 ps (FF) | run 15, as above |
-| gated standard-cell power | at most 15% of full load | GATED_POWER | run 15, `make check-gated-power` on `6_final` |
+| gated standard-cell power | at most 15% of full load | 1.71% (1.35 of 79.0 mW) | run 15, `make check-gated-power` on `6_final` |
 | static IR drop | at most 3% per rail | 2.78% on VDD (19.4 mV) and 2.43% on VSS (17.0 mV) | run 15, sign-off `ir` |
 | layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` failed on one router marker (an M4 wire of `net6129` 0.061 um from the keep-out's routing obstruction at (85.5, 44.0)) | run 15, sign-off `drc`, `lvs`, `routing` |
 | size | planned 50,000 placed instances | 112,100 synthesized cells; 15,735 um2 of standard cells after routing | run 15 |
@@ -81,11 +81,9 @@ Open, and the design is not signed off (`signoff/pending`):
 - Run 14 (the leaf split alone) is recorded but unfinished: its ECO routing did not converge
   (371 markers, most beside region D's capture registers after 1,540 hold buffers) and it was
   stopped once run 15 was under way.
-- The scan flush passes on run 12's finished layout (16 chains, 15,689 flops, longest chain
-  1,613, 1,536 bits checked, no mismatch), and so does the four-state run on the RTL. The
-  four-state run on the finished netlist first stopped in Icarus on the taps, fill and decaps
-  that the finish stage's netlist holds; `make signoff` now gives it the netlist without them,
-  and on that it passed.
+- The scan flush passes on run 15's finished layout (16 chains, 15,689 flops, longest chain
+  1,613, 1,536 bits checked, no mismatch), and so do the four-state runs on the RTL and on the
+  finished netlist without physical cells (`make signoff`, run 15).
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
