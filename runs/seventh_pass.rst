@@ -201,5 +201,7 @@ failed (``clk_core`` 352.5 ps at SS, the pending row), ``make check-slvt-share``
 ``make check-gated-power`` passed (1.71% of full load, 1.35 of 79.0 mW).
 ``make check-scan-flush`` passed (16 chains, 15,689 flops, longest 1,613, 1,536 bits checked,
 no mismatch), and the four-state runs on the RTL and on the finished netlist passed. Of the
-checks' failing cases that ``make signoff`` runs next, ``check-slvt-share-bad`` failed as it
-must (40.87%); the rest had not ended when these records were written.
+checks' failing cases that ``make signoff`` runs next, ``check-trunk-bad`` (a delayed enable
+tap, 195.4 ps of skew), ``check-slvt-share-bad`` (40.87%) and ``check-gated-power-bad``
+(100.00%) failed as they must; the scan flush's and the four-state runs' failing cases had not
+ended when these records were written.
