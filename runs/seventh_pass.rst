@@ -156,7 +156,7 @@ region S0. On the route's extraction the ECO found setup -15.8 ps and hold -17.0
 swap took 10 cells on 13 endpoints and left setup +16.8 ps.
 
 The whole-block ECO routing from the guides went 34,483, 5,158, 3,913, 158 and then 1 marker
-for four iterations, an M4 wire of ``collect_a_data[44]``'s neighbour ``net6129`` 0.06 um from
+for four iterations, an M4 wire of ``net6129`` 0.06 um from
 the keep-out's west edge, the same kind of marker as run 13's. The three marker rounds each
 took up 131 to 138 nets guided within 2 um of it and routed them again (690, 736 and 743
 markers at their first iteration, 2, 2 and 3 at their end): all three markers left are that net's M4

@@ -31,7 +31,7 @@ PICTURE_DB=build/flow/results/6_final.odb` draws it.
 | throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 15 |
 | input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 15 |
 | setup with OCV, every mode and corner | no negative slack | +18.6 ps (`func`, SS) | run 15, sign-off `slack` on `6_final` |
-| hold with OCV, every mode and corner | no negative slack | -1.6 ps at FF on 4 `func` and 5 `shift` endpoints between slice registers (worst a scan path into `gen_slice[13].u_slice/current_word[20]` SI), missed; +3.6 ps or more elsewhere | run 15, sign-off `slack` |
+| hold with OCV, every mode and corner | no negative slack | -1.6 ps at FF on 4 `func` endpoints between slice registers and 5 `shift` endpoints (those and `u_read_lanes/lane_start[0]`; worst a scan path into `gen_slice[13].u_slice/current_word[20]` SI), missed; +3.6 ps or more elsewhere | run 15, sign-off `slack` |
 | slew and capacitance | Liberty's and the SDC's limits | 13 pins over 0.32 ns at SS and 6 at TT and FF, missed: the `test_mode` net at the clock muxes (0.371 ns at SS; the port is held by case analysis, so the flow did not buffer it) and seven data pins up to 0.345 ns | run 15, sign-off `electrical` |
 | clock slew | 60 ps at TT | 66.9 ps on 19 of 15,700 clock pins at TT, missed | run 15, sign-off `clocks` |
 | port registers' clock arrival | within 5% of the period of the mean | passes in both domains | run 15, sign-off `clocks` |
