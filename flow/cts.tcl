@@ -472,8 +472,10 @@ proc macro_groups {points} {
 # A leaf's registers: split by the SRAMs between them, then at the widest gap along the longer
 # side of their box while its half perimeter exceeds leaf_span. Equal-count splits leave a
 # few registers far from the rest: in a tree-stage trial, a region S1 leaf served registers
-# in the trunk column 47 um below the others.
-set leaf_span 50.0
+# in the trunk column 47 um below the others. In run 15 (leaf_span 50), a region S0 leaf of 39
+# registers over 6.5 by 36.2 um drove its clock pins at up to 66.9 ps of slew at TT, where 60 is
+# the limit.
+set leaf_span 40.0
 proc leaf_groups {points} {
     global leaf_span
     set groups {}

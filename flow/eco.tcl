@@ -12,8 +12,10 @@ set mode func
 set start 5_route
 set stage 5_2_eco
 set spef 5_route
-set hold_margin 3
-set slew_margin 5
+# Run 15's first round, at 3 ps and 5%, left hold -1.6 ps at FF and data pins up to 0.345 ns at
+# SS (the limit is 0.32 ns) once its changes were routed: the margins cover that now.
+set hold_margin 6
+set slew_margin 12
 if {[info exists ::env(ECO_MODE)]} {
     set mode $::env(ECO_MODE)
     set start $::env(ECO_START)
