@@ -253,8 +253,13 @@ requirements and the plan. The findings below were shown with worked cases. Resu
      - None yet; the reader proposed clocking the enable registers from leaves of the control
        tree, which would remove the tap stages.
      - ``make check-gated-power`` on run 13, which had no finished layout. On run 15's finished
-       layout it read 1.71% of full load (1.35 of 79.0 mW); whether the activity it uses reaches
-       the always-on clock stages has not been read, so the finding stays open.
+       layout it read 1.71% of full load (1.35 of 79.0 mW). The gated window's activity file
+       gives the entry, the branch drivers and repeaters and the enable taps 1.997 transitions a
+       ``clk_core`` period, so they are in that figure. Their share, read from the same database
+       and activity with a per-instance power report (which the check now writes and prints as
+       ``gated_clock_outside_trees_mw``): the 850 clock cells outside the regional trees use
+       0.62 mW, 0.78% of full load; 107 of them switch, the rest are delay stages behind the
+       gates. Closed: the always-on stages are counted and the total stays under 15%.
    * - K5
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
        45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can

@@ -83,6 +83,18 @@ echo "FIGURE gated_power_mw $gated_mw"
 ratio=$(awk -v gated="$gated_mw" -v full="$full_mw" 'BEGIN { if (full <= 0) exit 1; printf "%.2f\n", 100 * gated / full }') ||
     fail "full-load power is not positive"
 echo "FIGURE gated_power_pct $ratio"
+# Of the gated figure: the clock cells outside the regional trees, which run on while the gates
+# are closed (review finding K4). Only a database with a clock tree has them.
+if grep -q ' clock_trunk_entry ' "$build/netlist.v"; then
+    [ -f "$out/gated.power.outside_trees" ] || fail "the database has a clock tree but no report of its cells outside the trees"
+    outside_mw=$(awk 'NF == 5 && $1 ~ /^[0-9]/ { total += $4; cells++; if ($1 + $2 > 0) running++ }
+        END { if (cells == 0) exit 1; printf "%.4f %d %d\n", 1000 * total, cells, running }' \
+        "$out/gated.power.outside_trees") || fail "no instance lines in $out/gated.power.outside_trees"
+    read -r outside_total outside_cells outside_running <<< "$outside_mw"
+    echo "FIGURE gated_clock_outside_trees_mw $outside_total ($outside_cells cells, $outside_running switching)"
+else
+    echo "gated_power: no clock tree in $database, so no figure for the clock cells outside the trees"
+fi
 awk -v ratio="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' ||
     fail "gated power is $ratio% of full load, above $limit_pct%"
 echo "PASS gated_power: $ratio% of full load, limit $limit_pct%"

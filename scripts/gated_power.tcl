@@ -55,3 +55,16 @@ set annotation [open $::env(POWER_REPORT).annotation w]
 puts $annotation "pins annotated $annotated of [dict size $pins], input ports $ports"
 close $annotation
 report_power > $::env(POWER_REPORT)
+
+# The clock cells outside the regional trees (entry, branch drivers and their repeaters, delay
+# stages, clock muxes), one line each: those ahead of the gates keep running while every gate
+# is closed. A database from before the tree stage has none, and no such report is written.
+set outside {}
+foreach cell [get_cells -hierarchical *] {
+    if {[regexp {^(clock_trunk_entry|clock_dfe_entry|clock_branch_|clock_delay_|u_clkmux_)} [get_full_name $cell]]} {
+        lappend outside $cell
+    }
+}
+if {[llength $outside]} {
+    report_power -instances $outside > $::env(POWER_REPORT).outside_trees
+}
