@@ -230,7 +230,10 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        ``clk_core`` 396.7 ps at SS, missed, set by region I (K5); the other regions 304 to
        334 ps, below the placement estimate. Run 13 has no finished layout yet, so
        ``make check-trunk`` has not run on it. Run 15's finished layout (``make check-trunk``):
-       ``clk_core`` 352.5 ps at SS, missed by 2.5 ps, set by region S0; 251.6 ps at FF.
+       ``clk_core`` 352.5 ps at SS, missed by 2.5 ps, set by region S0; 251.6 ps at FF. Run
+       16's finished layout, with leaves split above 40 um of half perimeter
+       (``views/trunk_SS.rpt``, ``make check-trunk``): ``clk_core`` 338.4 ps at SS, set by
+       region O, and 240.5 ps at FF; ``clk_dfe`` 314.6 ps. Met; closed.
    * - K2
      - The budget put a 40 ps balance stage on what it called the latest register. By the
        plan's own rule the latest leaf gets none, so the table mixed a near leaf's stage into
@@ -259,7 +262,9 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        and activity with a per-instance power report (which the check now writes and prints as
        ``gated_clock_outside_trees_mw``): the 850 clock cells outside the regional trees use
        0.62 mW, 0.78% of full load; 107 of them switch, the rest are delay stages behind the
-       gates. Closed: the always-on stages are counted and the total stays under 15%.
+       gates. Run 16 (``make check-gated-power``): 1.73% of full load, of which 0.64 mW in 701
+       clock cells outside the trees, 104 of them switching. Closed: the always-on stages are
+       counted and the total stays under 15%.
    * - K5
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
        45 um apart, and a leaf of 40 registers may span 84 um, so the spread inside a leaf can
@@ -288,7 +293,9 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        6.9 and 9.9 ps. Sign-off has not run on run 13. Run 15's finished layout:
        ``clk_core`` 63.0 ps at SS and 47.9 ps at FF, ``clk_dfe`` 14.8 and 16.0 ps, met; sign-off
        hold at FF misses by 0.1 to 1.6 ps on four ``func`` endpoints, all between ``clk_core``
-       slice registers; no ``clk_dfe`` to ``clk_core`` path is among them.
+       slice registers; no ``clk_dfe`` to ``clk_core`` path is among them. Run 16:
+       ``clk_core`` 51.8 ps at SS and 41.1 ps at FF, ``clk_dfe`` 14.1 and 13.3 ps; sign-off
+       hold at FF misses only on two input-bank data pins inside ``clk_core``.
    * - K7
      - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
        the setup formula held only when the late latency was twice the early one.

@@ -180,6 +180,16 @@ record of each run that decided something follows the table.
      - 1 router marker at the keep-out's edge; drc and lvs pass on the GDS
      - 112,100
      - 15,735
+   * - 16 eighth-pass (flow 6693223)
+     - 2a82cef
+     - GDS and sign-off (open: slack, clocks)
+     - +22.3 (sign-off)
+     - 0.0
+     - -9.5 at FF (sign-off)
+     - 0
+     - 0 after five iterations; the ECO's routing 0 after five
+     - 112,100
+     - 15,735
 
 Records
 -------
@@ -196,3 +206,4 @@ Records
    fifth_pass
    sixth_pass
    seventh_pass
+   eighth_pass

@@ -102,6 +102,13 @@ from = ["u_rst_sync_apb.u_second_stage", "u_rst_sync_core.u_second_stage"]
 reason = "each domain's synchronized reset reaches the other APB side only through a sync_bit"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_apb.*"]
+to = ["scan_out"]
+reason = "the pclk scan chain ends on a scan_out port, which carries no data in functional operation; the chain is stitched by location, so its last register can be any pclk register of the APB block, among them those named by the qualified entries below, which is why this entry comes first (run 16's chain ends on u_apb.request_mask)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle"]
 reason = "the APB request and acknowledge toggles of the four-phase handshake"
@@ -115,13 +122,6 @@ reason = "the request's address, direction and write mask are held from the requ
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 reason = "the core side's answer is held from the acknowledge toggle until the next request"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_apb.*"]
-to = ["scan_out"]
-reason = "the pclk scan chain ends on a scan_out port, which carries no data in functional operation; the chain is stitched by location, so its last register can be any pclk register of the APB block"
 
 # structure
 [[allow]]

@@ -15,33 +15,32 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named in the last column;
-`runs/index.rst` has the table of runs and a record of each run that decided something. Run 15
-(RTL 2a82cef, flow bc29ede, views committed at b0cbda8; `runs/seventh_pass.rst`) is the newest
-finished layout: `make signoff SIGNOFF_FLAGS=--record` on it wrote `runs/signoff.csv` and gave
-SIGNOFF FAIL with 24 checks passing, `routing` failed on one router marker at the keep-out's
-edge, and `slack`, `clocks` and `electrical` open by small margins. That sign-off ran in a
-second checkout of the same commit, outside the project folder, where `lock` has nothing to
-compare (N/A); `signoff run --only lock` in the project folder passed. The picture shows the
-cells of run 15's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O
-cyan, control pink), the SRAMs in grey and the PLL keep-out in black; `make picture
+`runs/index.rst` has the table of runs and a record of each run that decided something. Run 16
+(RTL 2a82cef, flow 6693223, views committed at 3aaf07d; `runs/eighth_pass.rst`) is the newest
+finished layout. Its whole sign-off, `signoff run signoff/elmira_dsm.toml -j 6 --record` in the
+project folder on 3aaf07d with the sign-off configuration and pending rows that the next commit
+records, wrote `runs/signoff.csv` and gave SIGNOFF OPEN: 27 checks pass, `slack` and `clocks`
+are open (`signoff/pending`). The picture shows the cells of
+run 16's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan,
+control pink), the SRAMs in grey and the PLL keep-out in black; `make picture
 PICTURE_DB=build/flow/results/6_final.odb` draws it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 15 |
-| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 15 |
-| setup with OCV, every mode and corner | no negative slack | +18.6 ps (`func`, SS) | run 15, sign-off `slack` on `6_final` |
-| hold with OCV, every mode and corner | no negative slack | -1.6 ps at FF on 4 `func` endpoints between slice registers and 5 `shift` endpoints (those and `u_read_lanes/lane_start[0]`; worst a scan path into `gen_slice[13].u_slice/current_word[20]` SI), missed; +3.6 ps or more elsewhere | run 15, sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | 13 pins over 0.32 ns at SS and 6 at TT and FF, missed: the `test_mode` net at the clock muxes (0.371 ns at SS; the port is held by case analysis, so the flow did not buffer it) and seven data pins up to 0.345 ns | run 15, sign-off `electrical` |
-| clock slew | 60 ps at TT | 66.9 ps on 19 of 15,700 clock pins at TT, missed | run 15, sign-off `clocks` |
-| port registers' clock arrival | within 5% of the period of the mean | passes in both domains | run 15, sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.23% (1,478 of 120,273 cells) | run 15, `make check-slvt-share` on `6_final` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 352.5 ps at SS (region S0), missed by 2.5 ps; 251.6 ps at FF; `clk_dfe` 339.6 ps (SS) and 234.3 ps (FF) | run 15, `views/trunk_SS.rpt` and `views/trunk_FF.rpt` (`make check-trunk`) |
-| skew within each domain | at most 80 ps | `clk_core` 63.0 ps (SS) and 47.9 ps (FF); `clk_dfe` 14.8 ps (SS) and 16.0 ps (FF) | run 15, as above |
-| gated standard-cell power | at most 15% of full load | 1.71% (1.35 of 79.0 mW) | run 15, `make check-gated-power` on `6_final` |
-| static IR drop | at most 3% per rail | 2.78% on VDD (19.4 mV) and 2.43% on VSS (17.0 mV) | run 15, sign-off `ir` |
-| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` failed on one router marker (an M4 wire of `net6129` 0.061 um from the keep-out's routing obstruction at (85.5, 44.0)) | run 15, sign-off `drc`, `lvs`, `routing` |
-| size | planned 50,000 placed instances | 112,100 synthesized cells; 15,735 um2 of standard cells after routing | run 15 |
+| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 16 |
+| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 16 |
+| setup with OCV, every mode and corner | no negative slack | +22.3 ps (`func`, SS) | run 16, sign-off `slack` on `6_final` |
+| hold with OCV, every mode and corner | no negative slack | -9.5 ps at FF on 2 input-bank data pins (`u_inbanks/u_bank_1.u_ram/wd_in[90]` and `wd_in[71]`) in `func` and `shift`, missed; every other endpoint met | run 16, sign-off `slack` |
+| slew and capacitance | Liberty's and the SDC's limits | met at SS, TT and FF (the `test_mode` net now buffered to the clock muxes) | run 16, sign-off `electrical` |
+| clock slew | 60 ps at TT | 67.3 ps on 25 of 15,700 clock pins at TT (one leaf of 40 registers), missed | run 16, sign-off `clocks` |
+| port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 23.6 ps against 47.1 ps at SS) | run 16, sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.14% (1,370 of 120,418 cells) | run 16, `make check-slvt-share` on `6_final` |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 338.4 ps (SS) and 240.5 ps (FF); `clk_dfe` 314.6 ps (SS) and 216.3 ps (FF) | run 16, `views/trunk_SS.rpt` and `views/trunk_FF.rpt` |
+| skew within each domain | at most 80 ps | `clk_core` 51.8 ps (SS) and 41.1 ps (FF); `clk_dfe` 14.1 ps (SS) and 13.3 ps (FF) | run 16, as above |
+| gated standard-cell power | at most 15% of full load | 1.73% (1.37 of 79.0 mW), of which 0.64 mW in the clock cells outside the regional trees | run 16, `make check-gated-power` on `6_final` |
+| static IR drop | at most 3% per rail | 2.51% on VDD (17.6 mV) and 2.28% on VSS (15.9 mV) | run 16, sign-off `ir` |
+| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | run 16, sign-off `drc`, `lvs`, `routing` |
+| size | planned 50,000 placed instances | 112,100 synthesized cells; 15,735 um2 of standard cells after routing | run 16 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
@@ -58,32 +57,35 @@ reference model (`model/`), the full RTL at 20 slices, the top-level testbench (
 all passing on the RTL), coverage (100% of lines, 99.6% of branches) and mutants (29 of 30 and
 17 of 20 caught), both modes' constraints, and the flow through global placement with 16 scan
 chains stitched, checked in CI by the floorplan check, the SLVT share and the early sign-off
-run. The flow builds the block to GDS, and the whole sign-off has run on run 15: 24 checks
-pass, among them drc, lvs, power, ir, gatesim, rtl, equiv, bench, mutants and rebuilt (the
-committed views equal those built from run 15's layout).
+run. The flow builds the block to GDS, and the whole sign-off has run on run 16: every check
+passes but `slack` and `clocks`, among them routing (no marker), drc, lvs, electrical, power,
+ir, crossings, gatesim, rtl, equiv, bench, mutants and rebuilt (the committed views equal those
+built from run 16's layout). The clock distribution meets its targets on the finished layout:
+`clk_core` 338.4 / 51.8 ps at SS and `clk_dfe` 314.6 / 14.1 ps (`make check-trunk`).
 
 Open, and the design is not signed off (`signoff/pending`):
 
-- `routing`: the ECO's whole-block routing left one M4 wire of `net6129` 0.061 um from the
-  PLL keep-out's routing obstruction, as run 13's did at the same edge; three rounds that
-  rerouted every net guided within 2 um of it did not move it. The GDS deck does not see it
-  (the obstruction draws no shape), but the PLL's own shapes at the keep-out's edge would.
-  A placement and routing halo along the keep-out's west edge is the next step.
-- `clk_core` insertion 352.5 ps at SS against 350 ps, set by region S0; skew (63.0 ps) and
-  `clk_dfe` meet their targets. The tree stage's placement estimate (346.3 ps) does not see
-  the routed wires; region S0's latest leaves are the next to shorten.
-- `slack`: hold -0.1 to -1.6 ps at FF on four `func` endpoints between slice registers; `electrical`: the `test_mode` port drives the
-  three clock muxes unbuffered (0.371 ns of slew at SS), since port buffering skips an input
-  held by case analysis, and seven data pins lie 2 to 25 ps over; `clocks`: 19 clock pins at
-  66.9 ps of slew against 60 ps at TT. Each needs a change ahead of routing (a buffer on
-  `test_mode` by insert_buffer, a larger ECO slew margin, the leaf's buffer size) and a new
-  route; none has run yet.
+- `slack`: hold -9.5 ps at FF on two input-bank data pins (`u_inbanks/u_bank_1.u_ram/wd_in[90]`
+  and `wd_in[71]`, in `func` and `shift`; the SRAM asks 50 ps of hold). The ECO's repair had
+  left every endpoint at +6.0 ps or more on the first route's extraction; what moved these two
+  after its routing has not been traced. A scripted ECO on the routed database (delay cells at
+  the two pins) is the next step; it has not run.
+- `clocks`: 25 clock pins at up to 67.3 ps of slew against 60 ps at TT, on one leaf buffer
+  (BUFx12f) driving 40 registers within 9.3 by 14.6 um; the leaf is compact, so its load of
+  40 clock pins, not its span, is the likely cause. Splitting leaves by span (run 16) moved the miss from one leaf to another; a leaf size
+  below 40 or a stronger leaf buffer is the next step, and needs a new tree and route.
+- Run 16's first whole sign-off (at 3aaf07d) also failed `crossings`: scan chain 11 now ends on
+  `u_apb.request_mask`, and the qualified APB entry, listed ahead of the entry for the pclk chain's
+  end at `scan_out`, took that crossing. The scan_out entry now comes first; `routing` and
+  `electrical` failed there only on their pending rows, now removed, since nothing fails.
 - Run 14 (the leaf split alone) is recorded but unfinished: its ECO routing did not converge
   (371 markers, most beside region D's capture registers after 1,540 hold buffers) and it was
   stopped once run 15 was under way.
-- The scan flush passes on run 15's finished layout (16 chains, 15,689 flops, longest chain
+- The scan flush passes on run 16's finished layout (16 chains, 15,689 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), and so do the four-state runs on the RTL and on the
-  finished netlist without physical cells (`make signoff`, run 15).
+  finished netlist without physical cells, `make check-trunk`, the SLVT share and the gated
+  power (`make signoff`, run 16). The SLVT and gated-power failing cases failed as they must;
+  the other failing cases had not ended when these figures were recorded.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
@@ -97,7 +99,7 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME it took 16.5 minutes at commit bc29ede (the flow and
+From a clean checkout with an empty HOME it took 12 minutes at commit 6693223 (the flow and
 scripts that later commits leave unchanged), with the function checks running beside the flow.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
