@@ -39,13 +39,13 @@ foreach inst [$block getInsts] {
         [ord::microns_to_dbu [expr {$y0 + rand() * ($y1 - $y0)}]]
     $inst setPlacementStatus PLACED
 }
-# The columns between each output bank and the keep-out are open only to the north: in runs 13
-# and 15 global placement filled them with u_collect registers, whose wires all entered at the
-# bank's top corner, and the router left a marker against the keep-out there. For global
-# placement each column is filled with fixed decap cells, taken away again before repair and
-# legalization, so that the trunk, the clock muxes at their pins and later buffers may still
-# stand there. In run 14's placement, which run 15 used, 466 cells other than taps stood in the
-# west column; in a trial with the fill, 6 repair buffers.
+# The columns between each output bank and the keep-out are open only to the north. In run 14's
+# placement, which run 15 used, 466 cells other than taps stood in the west column, u_collect
+# registers among them, whose wires all enter at the bank's top corner; runs 13 and 15 left a
+# router marker against the keep-out at that corner. For global placement each column is
+# filled with fixed decap cells, taken away again before repair and legalization, so that the
+# trunk, the clock muxes at their pins and later buffers may still stand there. In run 16's
+# placement 6 repair buffers stand in the west column.
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set columns {}
 foreach inst [$block getInsts] {

@@ -46,6 +46,7 @@ figure() {
 
 run_window() {
     local name=$1 from=$2 to=$3
+    rm -f "$out/$name.power.outside_trees"
     [ -n "$from" ] && [ -n "$to" ] || fail "no figures for the $name window in $out/workload.log"
     timeout 1800 "$simulation" +test=workload +trace_from_ns="$from" +trace_to_ns="$to" \
         +trace_file="$out/$name.raw.saif" > "$out/$name.log" 2>&1
