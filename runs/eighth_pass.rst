@@ -173,6 +173,7 @@ The project's own checks after the first run (``make signoff``): ``make check-tr
 SS and FF, the SLVT share is 1.14% (1,370 of 120,418 cells), gated power 1.73% of full load
 (1.37 of 79.0 mW, of which 0.64 mW in 701 clock cells outside the regional trees, 104 of them
 switching), the scan flush passed (16 chains, 15,689 flops, longest chain 1,613, 1,536 bits, no
-mismatch), and the four-state runs on the RTL and on the finished netlist passed. The SLVT and
-gated-power failing cases failed as they must (40.74% and 100%); the others had not ended when
-this record was written.
+mismatch), and the four-state runs on the RTL and on the finished netlist passed. Every failing
+case failed as it must: the trunk check on a bad case (``clk_core`` skew 208.8 ps), the SLVT
+share (40.74%), gated power (100%), the scan flush (a mismatch at chain 3, bit 3) and both
+four-state cases.

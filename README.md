@@ -84,8 +84,9 @@ Open, and the design is not signed off (`signoff/pending`):
 - The scan flush passes on run 16's finished layout (16 chains, 15,689 flops, longest chain
   1,613, 1,536 bits checked, no mismatch), and so do the four-state runs on the RTL and on the
   finished netlist without physical cells, `make check-trunk`, the SLVT share and the gated
-  power (`make signoff`, run 16). The SLVT and gated-power failing cases failed as they must;
-  the other failing cases had not ended when these figures were recorded.
+  power (`make signoff`, run 16). Every failing case failed as it must: the trunk (208.8 ps of
+  skew), SLVT (40.74%), gated power (100%), scan flush (chain 3 bit 3) and both four-state
+  cases.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 
