@@ -37,6 +37,27 @@ set ::clock_tree_built 1
 read_mode $mode
 set block [ord::get_db_block]
 
+# SRAM inputs are repaired to a larger hold margin than register inputs. In run 16 the first
+# round left every endpoint at +6.0 ps or more on the first route's extraction, and after its
+# changes were routed the two worst hold endpoints at FF were input-bank SRAM data pins at
+# -9.5 ps, 15.5 ps lower. The margin goes in as a hold uncertainty on the SRAMs' clock pins,
+# in this session only; a pin's uncertainty replaces its clock's (8 ps in the constraints), so
+# it is set to the two together.
+set sram_hold_margin 15
+if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)]} {
+    set sram_hold_margin $::env(ECO_SRAM_HOLD_MARGIN)
+}
+set sram_clock_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins [$inst getName]/clk]
+    incr sram_clock_pins
+}
+if {$sram_clock_pins != 8} {
+    utl::error FLW 28 "$sram_clock_pins SRAM clock pins found, 8 expected"
+}
+utl::info FLW 29 "SRAM inputs repaired to a hold margin of [expr {$hold_margin + $sram_hold_margin}] ps"
+
 # The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
 # extraction here would drop the router's patches from the database that this stage saves.
 # In the shift session the nets that the func repair changed have no wires yet and no
