@@ -65,6 +65,12 @@ utl::info FLW 29 "SRAM inputs repaired to a hold margin of [expr {$hold_margin +
 foreach corner $corner_names {
     read_spef -corner $corner $results_dir/$spef.spef
 }
+# Nets that the repair changes get new estimates from their placement; every other net keeps its
+# extracted parasitics. Without this a changed net kept the extraction of its old wire: in run 17
+# repair_design buffered one of three loads of u_gearbox/_2240_ (an inverter into an input-bank
+# data pin), the net kept 22.8 fF of the old 23.7 fF, and the pin read +29.5 ps of hold against
+# -9.8 ps with the new estimate (and -11.6 ps once routed), so the hold repair left it alone.
+est::set_parasitics_src placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
