@@ -34,6 +34,25 @@ open_stage $start
 set_parasitic_model
 set_dont_use $dont_use
 set ::clock_tree_built 1
+# The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
+# extraction here would drop the router's patches from the database that this stage saves.
+# In the shift session the nets that the func repair changed have no wires yet and no
+# parasitics, so their wire delay counts as zero, which only shortens hold paths.
+foreach corner $corner_names {
+    read_spef -corner $corner $results_dir/$spef.spef
+}
+# Nets that the repair changes get new estimates from their placement; every other net keeps its
+# extracted parasitics. Without this a changed net kept the extraction of its old wire: in run 17
+# repair_design buffered one of three loads of u_gearbox/_2240_ (an inverter into an input-bank
+# data pin), the net kept 22.8 fF of the old 23.7 fF, and the pin read +29.5 ps of hold against
+# -9.8 ps with the new estimate (and -11.6 ps once routed), so the hold repair left it alone.
+est::set_parasitics_src placement
+# The constraints are read after the extraction, as sign-off reads them: each port's budget
+# counts from the register nearest the mean clock arrival, and the registers' arrivals decide
+# which one. Read before the SPEF, they took another register: in run 17 scan_in[10]'s
+# reference at FF saw the clock 14 ps after the one that sign-off takes, and the shift ECO read
+# +4.7 ps of hold on a path that sign-off found at -9.3 ps; in a session that reads the SPEF
+# first, the same register and -9.3 ps.
 read_mode $mode
 set block [ord::get_db_block]
 
@@ -58,19 +77,6 @@ if {$sram_clock_pins != 8} {
 }
 utl::info FLW 29 "SRAM inputs repaired to a hold margin of [expr {$hold_margin + $sram_hold_margin}] ps"
 
-# The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
-# extraction here would drop the router's patches from the database that this stage saves.
-# In the shift session the nets that the func repair changed have no wires yet and no
-# parasitics, so their wire delay counts as zero, which only shortens hold paths.
-foreach corner $corner_names {
-    read_spef -corner $corner $results_dir/$spef.spef
-}
-# Nets that the repair changes get new estimates from their placement; every other net keeps its
-# extracted parasitics. Without this a changed net kept the extraction of its old wire: in run 17
-# repair_design buffered one of three loads of u_gearbox/_2240_ (an inverter into an input-bank
-# data pin), the net kept 22.8 fF of the old 23.7 fF, and the pin read +29.5 ps of hold against
-# -9.8 ps with the new estimate (and -11.6 ps once routed), so the hold repair left it alone.
-est::set_parasitics_src placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -7,10 +7,12 @@ set spef $::env(ECO_SPEF)
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
 open_stage $start
 set ::clock_tree_built 1
-read_mode func
+# The extraction comes first, as in flow/eco.tcl: the ports' budgets take their reference
+# register from the clock arrivals at the time the constraints are read.
 foreach corner $corner_names {
     read_spef -corner $corner $results_dir/$spef.spef
 }
+read_mode func
 report_worst_slack -max -digits 1
 
 # The twins share the footprint and the pins, so the routed wires stay as they are. A cell on
