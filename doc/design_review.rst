@@ -263,7 +263,8 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        ``gated_clock_outside_trees_mw``): the 850 clock cells outside the regional trees use
        0.62 mW, 0.78% of full load; 107 of them switch, the rest are delay stages behind the
        gates. Run 16 (``make check-gated-power``): 1.73% of full load, of which 0.64 mW in 701
-       clock cells outside the trees, 104 of them switching. Closed: the always-on stages are
+       clock cells outside the trees, 104 of them switching; run 17: 1.74%, of which 0.63 mW in
+       675 cells, 103 switching. Closed: the always-on stages are
        counted and the total stays under 15%.
    * - K5
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
@@ -295,7 +296,9 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        hold at FF misses by 0.1 to 1.6 ps on four ``func`` endpoints, all between ``clk_core``
        slice registers; no ``clk_dfe`` to ``clk_core`` path is among them. Run 16:
        ``clk_core`` 51.8 ps at SS and 41.1 ps at FF, ``clk_dfe`` 14.1 and 13.3 ps; sign-off
-       hold at FF misses only on two input-bank data pins inside ``clk_core``.
+       hold at FF misses only on two input-bank data pins inside ``clk_core``. Run 17:
+       ``clk_core`` 56.5 ps at SS and 53.6 ps at FF, ``clk_dfe`` 9.1 and 10.0 ps; ``func`` hold
+       is met at every corner, and the only hold misses are ``shift`` paths from ``scan_in``.
    * - K7
      - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
        the setup formula held only when the late latency was twice the early one.

@@ -190,6 +190,16 @@ record of each run that decided something follows the table.
      - 0 after five iterations; the ECO's routing 0 after five
      - 112,100
      - 15,735
+   * - 17 ninth-pass (flow 30fce9a)
+     - 2a82cef
+     - GDS and sign-off (open: slack, clocks, electrical)
+     - +29.9 (sign-off)
+     - 0.0
+     - -9.3 at FF in shift (sign-off); func +1.3
+     - 0
+     - 0 after six iterations; the ECO's routing 0 after six
+     - 112,100
+     - 15,776
 
 Records
 -------
@@ -207,3 +217,4 @@ Records
    sixth_pass
    seventh_pass
    eighth_pass
+   ninth_pass
