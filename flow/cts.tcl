@@ -375,8 +375,8 @@ dict set roots A [list [[[lindex $buffers end] findITerm Y] getNet] $target]
 # Leaf buffers are BUFx16f: BUFx12f leaves of 40 registers left 67.3 ps of clock slew at TT on a
 # compact region S0 leaf in run 16 (sign-off's limit is 60 ps). Leaves of 32 registers, tried
 # first, gave region S2's root 13 children over the region's 170 um height; the farthest
-# subtrees saw the clock 60 ps after the nearest, and leaf balance lifted clk_core to 340.3 ps
-# at SS on placement parasitics (327.9 ps in run 16).
+# subtrees saw the clock up to 58 ps after the nearest, and leaf balance lifted clk_core to
+# 340.3 ps at SS on placement parasitics (327.9 ps in run 16).
 set tree_levels [expr {[info exists ::env(CTS_TREE_LEVELS)] ? $::env(CTS_TREE_LEVELS) : 3}]
 set leaf_size [expr {[info exists ::env(CTS_LEAF_SIZE)] ? $::env(CTS_LEAF_SIZE) : 40}]
 set tree_cells [lrange {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} 0 [expr {$tree_levels - 2}]]

@@ -11,17 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set property [odb::dbIntProperty_find $block eco_reroute]
 set reroute [expr {$property eq "NULL" ? 1 : [$property getValue]}]
 
-# Every signal net but the clock nets is routed again from its guides. Routing only the changed nets and their
-# neighbours stalled at 10,217 markers in run 13, after a pin without access point; the first
-# detailed route of that run, from the same guides, ended clean in 23 minutes.
+# Every signal net but the clock nets is routed again from its guides. Routing only the changed
+# nets and their neighbours stalled at 10,217 markers in run 13, after a pin without access
+# point; the first detailed route of that run, from the same guides, ended clean in 23 minutes.
 proc take_up_signal_wire {net} {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         take_up_wire $net
     }
 }
 # Clock nets keep their wires: the ECO changes none of them, and routed again they moved. In run
-# 17's first ECO routing a leaf net of 37 registers, clean on the first route's extraction, came
-# back with 26 ps of wire delay and 80.1 ps of slew at its pins at TT (sign-off's limit 60 ps).
+# 17's first ECO routing a leaf net of 37 registers, at 69.1 ps of slew at TT on the first
+# route's extraction, came back at 79.4 ps (sign-off's limit is 60 ps).
 if {$reroute} {
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK"} continue
