@@ -37,7 +37,8 @@ set ::clock_tree_built 1
 # The SPEF of the routed stage comes from flow/extract.tcl, run in a session of its own:
 # extraction here would drop the router's patches from the database that this stage saves.
 # In the shift session the nets that the func repair changed have no wires yet and no
-# parasitics, so their wire delay counts as zero, which only shortens hold paths.
+# extraction. Before the estimate source below was set, their wire delay counted as zero, which
+# only shortens hold paths; whether this session now estimates them has not been checked.
 foreach corner $corner_names {
     read_spef -corner $corner $results_dir/$spef.spef
 }
