@@ -30,6 +30,12 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
     set slew_margin $::env(ECO_SLEW_MARGIN)
 }
+# Leaf clock nets over this clock slew at TT (ps) are split in the func session (0: none). The
+# 10 ps below sign-off's 60 ps are for the new routes of the split leaves.
+set leaf_slew_limit 50
+if {[info exists ::env(ECO_LEAF_SLEW)]} {
+    set leaf_slew_limit $::env(ECO_LEAF_SLEW)
+}
 open_stage $start
 set_parasitic_model
 set_dont_use $dont_use
@@ -81,6 +87,114 @@ utl::info FLW 29 "SRAM inputs repaired to a hold margin of [expr {$hold_margin +
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Clock slew at TT, the corner at which sign-off judges clock pins, in ps
+proc pin_slew_tt {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 90 "no timing pin $pin_name"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set scene [sta::find_scene TT]
+    set worst 0.0
+    foreach edge {rise fall} {
+        set text [$vertex slew_scenes_string $edge $scene max 0 3]
+        set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+        if {![llength $values]} {
+            utl::error FLW 91 "no slew read at $pin_name: '$text'"
+        }
+        set worst [expr {max($worst, [tcl::mathfunc::max {*}$values])}]
+    }
+    return $worst
+}
+
+# A leaf clock net whose registers see more than limit ps of clock slew at TT on the routed
+# extraction gets a second driver of the same cell on the same input net, beside the
+# registers that it takes: the half on one side of the leaf's longer extent. Leaf nets are
+# routed on the signal layers (the global router's clock layers bind only the nets above the
+# leaves), and in run 17 the leaves' wire on M2 and M3 took one leaf of 37 registers from
+# 15.2 ps at its buffer's output to 69.9 ps at its registers (sign-off's limit is 60 ps), and
+# two more to 56.8 and 53.9 ps. On run 17's first route, split so, the halves read 10 to 35 ps
+# on placement estimates. Each half's registers see the clock a little earlier, as their
+# buffer drives half the load; the hold repair that follows times them so.
+proc split_slow_leaves {limit} {
+    set block [ord::get_db_block]
+    set split {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {!$leaf || [llength $sinks] < 4} continue
+        set worst 0.0
+        foreach iterm $sinks {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set worst [expr {max($worst, [pin_slew_tt $pin])}]
+        }
+        if {$worst > $limit} {
+            lappend split [list $net $driver_inst $sinks $worst]
+        }
+    }
+    foreach entry $split {
+        lassign $entry net driver_inst sinks worst
+        set points {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend points [list $iterm $x $y]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+        set moved [lrange $points [expr {[llength $points] / 2}] end]
+        set cx 0
+        set cy 0
+        foreach point $moved {
+            incr cx [lindex $point 1]
+            incr cy [lindex $point 2]
+        }
+        set master [$driver_inst getMaster]
+        set name [$driver_inst getName]_split
+        set new_inst [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block [$net getName]_split]
+        $new_net setSigType CLOCK
+        foreach iterm [$driver_inst getITerms] {
+            set mterm [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                [$new_inst findITerm $mterm] connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                [$new_inst findITerm $mterm] connect $new_net
+            }
+        }
+        foreach point $moved {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        # The new driver starts at the moved registers' centre; legalization places it.
+        $new_inst setLocation [expr {$cx / [llength $moved] - [$master getWidth] / 2}] \
+            [expr {$cy / [llength $moved] - [$master getHeight] / 2}]
+        $new_inst setPlacementStatus PLACED
+        utl::info FLW 92 [format "leaf %s: %.1f ps of clock slew at TT on %d registers; %d move to %s" \
+            [$net getName] $worst [llength $sinks] [llength $moved] $name]
+    }
+    utl::info FLW 93 "[llength $split] leaf clock nets over $limit ps at TT split"
+}
+
 # Pins, cells and locations of every net, to find the nets that the repair changes.
 proc net_signatures {} {
     set signatures [dict create]
@@ -111,6 +225,9 @@ remove_fillers
 set ruled_nets [take_off_rules]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+if {$mode eq "func" && $leaf_slew_limit > 0} {
+    split_slow_leaves $leaf_slew_limit
+}
 if {$mode eq "func"} {
     # Slew on extracted wires, with scan_en released as at placement for its enable tree
     unset_case_analysis [get_ports scan_en]
