@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 5_5_eco_final_shift
 set_parasitic_model
 set ::clock_tree_built 1
-read_mode func
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -22,6 +21,9 @@ write_spef $results_dir/6_final.spef
 foreach corner $corner_names {
     read_spef -corner $corner $results_dir/6_final.spef
 }
+# The constraints come after the extraction, as sign-off reads them, so that each port's budget
+# takes the same reference register (flow/eco.tcl says why).
+read_mode func
 check_constraints func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
