@@ -55,6 +55,60 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {!$count} break
 }
 utl::info FLW 81 "$swapped cells swapped to SLVT"
+
+# With ECO_SLEW_MARGIN (%) set, the drivers of data pins whose slew comes within that margin of
+# the limit swap to their SLVT twin too, which drives harder on the same footprint and pins and
+# needs no new route. This serves after the ECO's routing of the whole block, where a new route
+# can make a net slower than the repair saw it: in run 17 and run 18 the 68 um net from
+# u_collect's held_a_data[52] (SDFHx1, QN) read 0.257 ns at SS on the first route and 0.340 ns
+# once routed again (the limit is 0.32 ns). Registers may swap here: only their clock pin is on
+# the clock network, and the swap changes their clock-to-output, which the report below times.
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+        lappend pins $pin
+    }
+    return $pins
+}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+    set block [ord::get_db_block]
+    utl::info FLW 82 "[llength [slew_violators]] pins over the slew limit"
+    # The limit (0.32 ns) comes from the Liberty views; the constraints set none.
+    set_max_transition [expr {320.0 * (1.0 - $slew_margin / 100.0)}] [current_design]
+    set pins [slew_violators]
+    set drivers [dict create]
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 83 "no instance for the pin $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] 1
+        }
+    }
+    set count 0
+    dict for {name value} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
+        $inst swapMaster $twin
+        utl::info FLW 84 "$name: $master to [$twin getName] for slew"
+        incr count
+    }
+    utl::info FLW 85 "[llength $pins] pins within $slew_margin% of the slew limit; $count drivers swapped to SLVT"
+    utl::info FLW 86 "[llength [slew_violators]] pins within $slew_margin% of the slew limit after the swap"
+    set_max_transition 320.0 [current_design]
+    utl::info FLW 87 "[llength [slew_violators]] pins over the slew limit after the swap"
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 save_stage ${stage}

@@ -1,7 +1,7 @@
 # Finish: parasitics, netlist, DEF, LEF abstract, GDS and the timing report
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_5_eco_final_shift
+open_stage 5_4_eco_vt
 set_parasitic_model
 set ::clock_tree_built 1
 

@@ -34,7 +34,7 @@ define flow_stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-cts flow-global-route flow-route flow-finish flow-eco
-.PHONY: flow-eco-final
+.PHONY: flow-eco-post flow-eco-final
 .PHONY: flow-ci flow-early flow-clean check-floorplan check-floorplan-bad check-flow-bad
 
 flow-synth:
@@ -71,20 +71,25 @@ flow-eco: flow-route
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt_repaired.odb,$(FLOW_RESULTS)/5_3_eco_shift_repaired.odb $(FLOW_RESULTS)/5_route.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_vt.tcl,ECO_START=5_3_eco_shift_repaired ECO_SPEF=5_route ECO_SETUP_MARGIN=30 ECO_STAGE=5_3_eco_vt_repaired $(FLOW_OPENROAD) flow/eco_vt.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt.odb,$(FLOW_RESULTS)/5_3_eco_vt_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_3_eco_vt FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-# Second ECO round on the first one's routed result and its own extraction, for the misses that
-# the first round's routing of the whole block leaves (in run 17 three data pins at SS, up to
-# 0.341 ns, on a net that the new route had made 33% slower). Only the nets that it changes are
-# routed, every other wire stays, so its margins are small and the SRAM inputs get none of their
-# own: the first round's 15 ps covers the whole block's new routes.
-flow-eco-final: flow-eco
+# After the first round's routing, on its own extraction: the SLVT swap on paths short of setup,
+# and drivers of data pins within 8% of the slew limit swap to SLVT, with no new route.
+flow-eco-post: flow-eco
 	$(call flow_stage,$(FLOW_RESULTS)/5_3_eco_vt.spef,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_COMMON) flow/extract.tcl,FLOW_STAGE=5_3_eco_vt $(FLOW_OPENROAD) flow/extract.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_vt.odb,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_vt.tcl,ECO_START=5_3_eco_vt ECO_SPEF=5_3_eco_vt ECO_STAGE=5_4_eco_vt $(FLOW_OPENROAD) flow/eco_vt.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_vt.odb,$(FLOW_RESULTS)/5_3_eco_vt.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco_vt.tcl,ECO_START=5_3_eco_vt ECO_SPEF=5_3_eco_vt ECO_SLEW_MARGIN=8 ECO_STAGE=5_4_eco_vt $(FLOW_OPENROAD) flow/eco_vt.tcl)
+
+# Second ECO round on the first one's routed result and its own extraction, routing only the
+# nets that it changes (every other wire stays), with small margins and no SRAM margin of its
+# own. It is run on its own (make flow-eco-final) and finish does not read it: in run 18 it
+# changed 53 nets, and detailed routing stood at 102 markers from its second iteration on
+# (68 of them on clock nets, several against the supply rails on M2), through a round of routing
+# 8,447 nets in and near them again.
+flow-eco-final: flow-eco-post
 	$(call flow_stage,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb,$(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=func ECO_START=5_4_eco_vt ECO_SPEF=5_3_eco_vt ECO_HOLD_MARGIN=4 ECO_SRAM_HOLD_MARGIN=0 ECO_SLEW_MARGIN=8 ECO_STAGE=5_4_eco_final $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb,$(FLOW_RESULTS)/5_4_eco_final_repaired.odb $(FLOW_RESULTS)/5_3_eco_vt.spef $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl,ECO_MODE=shift ECO_START=5_4_eco_final_repaired ECO_SPEF=5_3_eco_vt ECO_HOLD_MARGIN=4 ECO_SRAM_HOLD_MARGIN=0 ECO_SLEW_MARGIN=8 ECO_STAGE=5_5_eco_final_shift $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/5_5_eco_final_shift.odb,$(FLOW_RESULTS)/5_5_eco_final_shift_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=5_5_eco_final_shift ECO_ROUTE_SCOPE=changed FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 
-flow-finish: flow-eco-final
-	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_5_eco_final_shift.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
+flow-finish: flow-eco-post
+	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,$(FLOW_OPENROAD) flow/finish.tcl)
 
 # CI: the flow through global placement, the floorplan check and the early sign-off run
 flow-ci: flow-place check-floorplan check-floorplan-bad flow-early
