@@ -81,11 +81,20 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
     set drivers [dict create]
     foreach name $pins {
         set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        # The database keeps the escaped names of flattened hierarchy, the timer prints them
+        # without the escapes.
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             utl::error FLW 83 "no instance for the pin $name"
         }
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 88 "no pin $name"
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         set driver [$net getFirstOutput]
