@@ -200,6 +200,16 @@ record of each run that decided something follows the table.
      - 0 after six iterations; the ECO's routing 0 after six
      - 112,100
      - 15,776
+   * - 18 tenth-pass (flow 406a70f)
+     - 2a82cef
+     - GDS and sign-off: SIGNOFF PASS
+     - +30.1 (sign-off)
+     - 0.0
+     - +0.3 at FF (sign-off), both modes
+     - 0
+     - 0 after six iterations (run 17's route); the ECO's routing 0 after six
+     - 112,100
+     - 15,776
 
 Records
 -------
@@ -218,3 +228,4 @@ Records
    seventh_pass
    eighth_pass
    ninth_pass
+   tenth_pass
