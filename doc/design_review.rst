@@ -264,7 +264,8 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        0.62 mW, 0.78% of full load; 107 of them switch, the rest are delay stages behind the
        gates. Run 16 (``make check-gated-power``): 1.73% of full load, of which 0.64 mW in 701
        clock cells outside the trees, 104 of them switching; run 17: 1.74%, of which 0.63 mW in
-       675 cells, 103 switching. Closed: the always-on stages are
+       675 cells, 103 switching; run 18 the same (1.74%, 0.63 mW in 675 cells, 103
+       switching). Closed: the always-on stages are
        counted and the total stays under 15%.
    * - K5
      - Equal-count splits do not bound a leaf's extent. Region I's registers lie in channels
@@ -299,6 +300,8 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        hold at FF misses only on two input-bank data pins inside ``clk_core``. Run 17:
        ``clk_core`` 56.5 ps at SS and 53.6 ps at FF, ``clk_dfe`` 9.1 and 10.0 ps; ``func`` hold
        is met at every corner, and the only hold misses are ``shift`` paths from ``scan_in``.
+       Run 18: ``clk_core`` 55.7 ps at SS and 49.8 ps at FF, ``clk_dfe`` 9.1 and 10.0 ps;
+       sign-off hold is met in both modes at every corner (+0.3 ps at FF). Closed.
    * - K7
      - Three different figures stood for the gate's early clock (145, 165 and 175 ps), and
        the setup formula held only when the late latency was twice the early one.

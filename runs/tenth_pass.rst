@@ -127,5 +127,7 @@ from the mean at SS (bound 47.1 ps).
 The hold margin at FF is 0.3 ps: the ECO repairs to 6 ps on the first route's extraction, and
 the routing of the whole block takes most of it back. The project's own checks on the finished
 layout (``make -k`` with the final checks' targets): ``make check-trunk`` passed at SS and FF,
-the SLVT share is 1.06%, gated power 1.74% of full load, the scan flush and both four-state runs
-passed.
+the SLVT share is 1.06% (1,274 of 120,659 cells), gated power 1.74% of full load (1.39 of
+80.0 mW, of which 0.63 mW in 675 clock cells outside the regional trees), the scan flush
+(16 chains, 15,689 flops, longest chain 1,613, 1,536 bits, no mismatch) and both four-state runs
+passed. Their failing cases were not run on this layout; the release run runs them.

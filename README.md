@@ -34,10 +34,10 @@ keep-out in black. `make picture PICTURE_DB=build/flow/results/6_final.odb` draw
 | slew and capacitance | Liberty's and the SDC's limits | met, slew 0.295 ns at most at SS against 0.32 ns | run 18, sign-off `electrical` |
 | clock slew | 60 ps at TT | 48.7 ps at most, 0 of 15,700 clock pins over | run 18, sign-off `clocks` |
 | port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 23.6 ps against 47.1 ps at SS) | run 18, sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.06% | run 18, `make check-slvt-share` on `6_final` |
+| SLVT share | at most 28% of cells | 1.06% (1,274 of 120,659 cells) | run 18, `make check-slvt-share` on `6_final` |
 | insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 341.3 ps (SS) and 245.9 ps (FF); `clk_dfe` 308.8 ps (SS) and 212.7 ps (FF) | run 18, `views/trunk_SS.rpt` and `views/trunk_FF.rpt` |
 | skew within each domain | at most 80 ps | `clk_core` 55.7 ps (SS) and 49.8 ps (FF); `clk_dfe` 9.1 ps (SS) and 10.0 ps (FF) | run 18, as above |
-| gated standard-cell power | at most 15% of full load | 1.74% | run 18, `make check-gated-power` on `6_final` |
+| gated standard-cell power | at most 15% of full load | 1.74% (1.39 of 80.0 mW), of which 0.63 mW in the clock cells outside the regional trees | run 18, `make check-gated-power` on `6_final` |
 | static IR drop | at most 3% per rail | 2.61% on VDD (18.3 mV) and 2.16% on VSS (15.2 mV) | run 18, sign-off `ir` |
 | layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | run 18, sign-off `drc`, `lvs`, `routing` |
 | size | planned 50,000 placed instances | 112,100 synthesized cells; 15,775.5 um2 of standard cells after routing | run 18 |
