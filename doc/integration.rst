@@ -5,9 +5,8 @@ Integration notes
 as a flat hardened partition in ASAP7. It takes DFE words on its west edge, drives the abutting
 RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
 the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
-current layout is run 12 (RTL 2a82cef, flow ea087ae), and every figure below is run 12's
-unless another run is named. Run 12 is not signed off, so some of these figures will change
-(see Open items).
+current layout is run 18 (RTL 2a82cef, flow 406a70f), and its whole sign-off passed (29
+checks). Every figure below is run 18's unless another run is named.
 
 Outline
 -------
@@ -38,12 +37,12 @@ tracks. No other orientation has been tried.
 
 The keep-out is a fifth of the die's width and a quarter of its height, with its top edge
 rounded up to half a row above a rail. The flow puts a placement blockage and routing
-blockages on M1 to M7 over it and splits the rows around it. On run 12's finished layout
-(``6_final.def``) no cell, no signal wire and no M1 to M7 supply shape lies inside it, and only
-the VDD and VSS straps on M8 and M9 cross it. The LEF abstract in ``views/`` leaves the keep-out
-open on M1 to M7: its obstructions there are three rectangles around it, the M8 straps are
-written as obstructions as they lie and the M9 straps as VDD and VSS pin shapes, and its
-read-back finds nothing of the block over the keep-out below M8.
+blockages on M1 to M7 over it and splits the rows around it. On run 18's finished layout
+(``6_final.odb``) no cell, no signal wire and no M1 to M7 supply shape lies inside it, and only
+the VDD and VSS straps on M8 and M9, with the vias between them, cross it. The LEF abstract in
+``views/`` leaves the keep-out open on M1 to M7: its obstructions there are three rectangles
+around it, the M8 straps are written as obstructions as they lie and the M9 straps as VDD and
+VSS pin shapes, and its read-back finds nothing of the block over the keep-out below M8.
 
 Pins
 ----
@@ -52,7 +51,7 @@ Every pin is a 0.024 x 0.192 um shape at the die edge. The table gives the group
 in which they follow each other along each edge, with the centres of the first and last pin.
 The full pin order is in the pin order view in ``views/``.
 
-.. list-table:: Pins of run 12
+.. list-table:: Pins of run 18
    :header-rows: 1
    :widths: 10 44 8 24 14
 
@@ -178,12 +177,13 @@ on the straps that cross the PLL. A chip whose bumps feed the block at fewer or 
 does not have the IR drop given here.
 
 Sign-off holds this level to the specification's 3% of the supply per rail, counted from those
-points. Run 12 reads 2.68% on VDD (18.8 mV) and 2.20% on VSS (15.4 mV), with the workload's
+points. Run 18 reads 2.61% on VDD (18.3 mV) and 2.16% on VSS (15.2 mV), with the workload's
 activity and 4 mW per input bank and 2.5 mW per output bank. The drop of the chip's own grid,
-bumps and package adds to this. If the chip keeps 3% for the whole path, run 12 leaves it
-0.32 points (about 2.2 mV) on VDD and 0.80 points (about 5.6 mV) on VSS. Sign-off's power on
-the workload is 146.5 mW. With every region gated the standard cells take 1.39 mW against
-89.0 mW at full load.
+bumps and package adds to this. If the chip keeps 3% for the whole path, run 18 leaves it
+0.39 points (about 2.7 mV) on VDD and 0.84 points (about 5.8 mV) on VSS. Sign-off's power on
+the workload is 137.0 mW. With every region gated the standard cells take 1.39 mW against
+80.0 mW at full load (1.74%). The SRAMs' share of power and drop is the assumed bank power
+above, not a model, so these figures are estimates.
 
 Clocks
 ------
@@ -215,24 +215,25 @@ of 8 ps.
 ``clk_dfe`` must reach its pin with its rising edges on rising edges of ``clk_core`` at that
 clock's pin. The constraints time the two with no offset at the pins, so any phase error that
 the chip leaves there comes out of the paths from the capture registers (``clk_dfe``) into the
-gearbox (``clk_core``). On run 12's finished layout, with the flow's extraction, those paths
-have 33.9 ps of setup slack at SS and 5.3 ps of hold slack at FF. ``clk_dfe`` may therefore
-arrive at most about 34 ps after ``clk_core`` and about 5 ps before it. Either parity of the
-``clk_core`` edges works, because a burst takes its first word at the first DFE edge at or
-after the end of WAKE.
+gearbox (``clk_core``). On run 18's finished layout, with the flow's extraction and one corner
+a session, those paths have 94.1 ps of setup slack at SS (``u_capture/toggle`` into
+``u_gearbox/half[81]``) and 8.0 ps of hold slack at FF (``u_capture/word[136]`` into
+``u_gearbox/half[136]``). ``clk_dfe`` may therefore arrive at most about 94 ps after
+``clk_core`` and about 8 ps before it. Either parity of the ``clk_core`` edges works, because a
+burst takes its first word at the first DFE edge at or after the end of WAKE.
 
 Each functional clock passes a clock mux (``u_clkmux_core``, ``u_clkmux_dfe``,
 ``u_clkmux_apb``) that selects ``scan_clk`` while ``test_mode`` is high. Behind the muxes the
 ``clk_core`` trunk feeds five regional gates and the ``clk_dfe`` branch one. The gate
 controller, the APB registers and the gate enable registers hang on ungated branches.
 
-For the chip's balancing, the trunk report (``make check-trunk`` on run 12's finished layout,
-extracted, late arrivals with the 5% derate) gives the clock arrival at every register and SRAM
-clock pin. The last column is the mean arrival, midway between early and late, over the
-registers of each clock. The port budgets below count from it, and we read it off the same
-layout in an OpenROAD session with the flow's extraction.
+For the chip's balancing, the trunk report in ``views/`` (run 18's finished layout with the
+flow's extraction, late arrivals with the 5% derate) gives the clock arrival at each regional
+gate and the earliest and latest arrival at the register and SRAM clock pins. The last column
+is the mean arrival, midway between early and late, over the registers of each clock, as
+sign-off's port skew check reads it on run 18. The port budgets below count from it.
 
-.. list-table:: Clock arrival, run 12 (ps)
+.. list-table:: Clock arrival, run 18 (ps)
    :header-rows: 1
 
    * - Clock
@@ -242,30 +243,31 @@ layout in an OpenROAD session with the flow's extraction.
      - FF latest
      - Mean, SS / FF
    * - ``clk_core``
-     - 328.2
-     - 435.8
-     - 225.2
-     - 319.8
-     - 329.1 / 224.8
+     - 285.6
+     - 341.3
+     - 196.1
+     - 245.9
+     - 286.6 / 202.4
    * - ``clk_dfe``
-     - 377.0
-     - 537.0
-     - 261.1
-     - 396.0
-     - 359.3 / 251.1
+     - 299.7
+     - 308.8
+     - 202.7
+     - 212.7
+     - 283.1 / 193.6
    * - ``pclk``
      -
      -
      -
      -
-     - 167.0 / 115.8
+     - 217.3 / 155.1
 
-These figures do not yet meet the block's own targets of 350 ps insertion and 80 ps skew in each
-domain. ``clk_core`` misses insertion at SS and skew at both corners, and ``clk_dfe`` misses
-both at both corners. The ``clk_dfe`` latest figures come from two capture registers placed
-130 um from the others (``u_capture/word_valid`` and ``u_capture/toggle``). The Liberty views
-carry the block's clock tree paths for the chip's timing. ``pclk`` is asynchronous to the other
-two and needs no balancing against them.
+These figures meet the block's own targets of 350 ps insertion and 80 ps skew in each domain.
+The closest is ``clk_core`` at SS, with 341.3 ps insertion (region S1 holds the latest sinks)
+and 55.7 ps skew, while ``clk_dfe`` stays at 308.8 ps and 9.1 ps. The regional gates see the
+clock from 91.0 ps (gate S2, early) to 171.0 ps (gate O, late) at SS on ``clk_core``, and
+gate D sees ``clk_dfe`` at 173.7 to 201.5 ps. The Liberty views carry the block's clock tree
+paths for the chip's timing. ``pclk`` is asynchronous to the other two and needs no balancing
+against them.
 
 Ports
 -----
@@ -327,8 +329,9 @@ arrival.
 The sign-off limits (``[[timing.port]]`` in the sign-off configuration) hold the constraints to
 these budgets. The scan ports have no budget in the specification, so in ``func`` they are
 timed against ``clk_core`` like the DAC lanes, and in ``shift`` every port gets a fifth of the
-scan period. In run 12 setup is met at every port in both modes and at both corners. One
-``shift`` hold path from ``scan_in[3]`` misses by 0.4 ps at SS.
+scan period. In run 18 every port path meets setup and hold in both modes at SS, TT and FF.
+The ``scan_in`` paths have +10.9 ps of hold at SS (``scan_in[15]``), and the smallest output
+hold is +5.8 ps at FF on ``apb_prdata[11]`` in ``shift``.
 
 DAC abutment
 ~~~~~~~~~~~~
@@ -338,7 +341,7 @@ on ``dac_lane[2*i+1:2*i]``, the earliest sample on lane 0. Lanes 0 to 7 leave we
 keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must provide:
 
 * Capture registers on the rising edge of ``clk_core`` from the same PLL, balanced to the
-  block's mean ``clk_core`` arrival (329.1 ps at SS and 224.8 ps at FF in run 12).
+  block's mean ``clk_core`` arrival (286.6 ps at SS and 202.4 ps at FF in run 18).
 * A setup time, plus its wire from the pin, of at most 330 ps and no hold time beyond 0 ps,
   both counted from that arrival.
 * At most 3 fF of load on each pin, with its input pins on M5 facing the block's at the same
@@ -346,10 +349,10 @@ keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must pr
 * Acceptance of the idle code ``32'h9999_9999`` while ``dac_valid`` is low, which the DAC turns
   into an 8.5 GHz tone outside the band.
 
-In run 12 the registers of ``dac_lane[31:16]`` see ``clk_core`` about 66 ps after those of
-``dac_lane[15:0]``, so the east lanes switch later than the west ones. Timing at the pins
-holds, but sign-off's check of port registers against their clock's mean fails
-(``dac_lane[22]`` at 67.1 ps against 47.1 ps).
+In run 18 every ``clk_core`` port register sees its clock within 23.6 ps of the mean arrival
+at SS, against sign-off's bound of 47.1 ps. The SS Liberty view gives the lanes a rising
+clock-to-output, at its smallest load of 1.44 fF, of 391.4 to 411.4 ps west of the keep-out
+and 398.4 to 418.7 ps east of it.
 
 Transmit gating
 ---------------
@@ -425,7 +428,7 @@ test enable of the six regional gates, so every region gets ``scan_clk``. Chain 
 ``scan_in[i]`` to ``scan_out[i]``. Every scan flop (``SDFH``) passes its scan input on inverted,
 so a chain of odd length gives its pattern back inverted.
 
-.. list-table:: Chains of run 12
+.. list-table:: Chains of run 18
    :header-rows: 1
 
    * - Chain
@@ -489,7 +492,7 @@ so a chain of odd length gives its pattern back inverted.
      - 938
      - no
 
-That is 15,689 flops, and the longest chain has 1,613. The scan flush on run 12's finished
+That is 15,689 flops, and the longest chain has 1,613. The scan flush on run 18's finished
 layout shifted a pattern through every chain and checked 1,536 bits (96 a chain) with no
 mismatch. The reset synchronizers use asynchronous flops and are not in any chain.
 
@@ -510,26 +513,30 @@ and the SPEF of the one extraction corner the platform's rules hold stay in the 
 folder. The constraints for the integrator are built as ``elmira_dsm_func.sdc`` and
 ``elmira_dsm_shift.sdc``, with every budget's reference register named, since
 ``constraints/*.sdc`` read a script of the sign-off installation. The Liberty views carry no
-on-chip variation, and their clock-to-output is the late arrival only (about 20 ps later than
-the early one at SS on ``dac_lane[0]``), so hold at the top on the outputs is pessimistic and
-setup on the inputs is about 25 ps optimistic at SS. The committed views come from run 12's
-layout. The platform has no layout for
-the SRAMs, so the GDS holds the eight ``fakeram`` instances as empty cells. The SRAMs also have
-only a typical timing view, which the constraints derate by 10% instead of 5%, so every figure
-on an SRAM path is an estimate.
+on-chip variation, and their clock-to-output is the late arrival only, so hold at the top on the
+outputs is pessimistic and setup on the inputs is optimistic. In run 12 the late arrival was
+about 20 ps after the early one at SS on ``dac_lane[0]``, and input setup about 25 ps
+optimistic at SS. These two figures have not been read again on run 18.
+
+The committed views come from run 18's layout (``make views`` at flow 406a70f), and sign-off's
+``rebuilt`` check found the LEF, the Liberty views and the pin order equal to a fresh build of
+run 18. ``make check-views`` compares each Liberty view's 1,671 port arcs with the block's own
+timing of the same paths. On run 18 the worst difference was 0.478 ps at SS, 0.481 ps at TT and
+0.478 ps at FF, each on a ``dac_lane[26]`` clock-to-output, against a 2 ps bound.
 
 Open items
 ----------
 
-The block is not signed off. These items stand open on run 12 (``signoff/pending`` and
-``runs/fifth_pass.rst``):
+Sign-off has nothing open on run 18. An integrator should still know these limits:
 
-* Hold misses of at most 14.4 ps at FF on three endpoints in ``func`` and ``shift``
-  (``u_collect`` into ``u_outbanks``) and of 0.4 ps at SS on the ``scan_in[3]`` path.
-* Slew over 0.32 ns on seven pins at SS (worst 0.363 ns) and on one at TT and FF.
-* Port registers too far from their clock's mean arrival, 19 of 62 for ``clk_core`` (the east
-  DAC lanes) and ``u_capture/word_valid`` for ``clk_dfe``.
-* Insertion and skew over the 350 ps and 80 ps targets, as in the clock table. The clock
-  figures given to the chip will change when these are fixed.
-* A second post-route ECO round, which moves regional tree buffers and repairs hold and slew
-  with margins, has not finished, so it has no layout and no sign-off.
+* Hold at FF is met by only +0.3 ps in both modes, on a path inside the block
+  (``u_read_lanes/lane_data[67]`` to ``u_read_lanes/region_data[307]`` D). The Liberty views
+  carry no internal path, but a chip that times the block flat, with its own extraction, can
+  read that path a few picoseconds lower.
+* The SRAMs have only a typical timing view, which the constraints derate by 10% instead of 5%,
+  so every figure on an SRAM path is an estimate.
+* The platform has no layout for the SRAMs, so the GDS holds the eight ``fakeram`` instances as
+  empty cells.
+* A second post-route ECO round, which routes only the nets that it changes, exists as its own
+  make target (``make flow-eco-final``). Its detailed routing did not converge (102 markers in
+  run 18), and it is not part of the layout.

@@ -116,10 +116,10 @@ the pin order and the trunk report at SS and FF. It copies the LEF, the Liberty 
 order and the trunk reports into `views/`, and sign-off's `rebuilt` check compares those with
 a fresh build. The committed views were made from run 18's finished layout, and sign-off's
 `rebuilt` passed 5 of 5 on them in run 18. `make check-views` compares each
-Liberty view's 1,671 port arcs with the block's own timing of the same paths; on run 12 the
-worst difference was 0.25 ps at every corner against a 2 ps bound, and its bad case (one arc
-50 ps late, `make check-views-bad`) and the LEF read-back's bad case (an obstruction in the
-keep-out, `make check-views-lef-bad`) failed as they must.
+Liberty view's 1,671 port arcs with the block's own timing of the same paths. On run 18 the
+worst difference was 0.478 ps at SS and FF and 0.481 ps at TT against a 2 ps bound, and its bad
+case (one arc 50 ps late, `make check-views-bad`) and the LEF read-back's bad case (an
+obstruction in the keep-out, `make check-views-lef-bad`) failed as they must.
 
 | folder | contents |
 |---|---|
