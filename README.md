@@ -97,8 +97,8 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME it took 12 minutes at commit 6693223 (the flow and
-scripts that later commits leave unchanged), with the function checks running beside the flow.
+From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commit d494c8f,
+with the function checks running beside the flow and a layout build running on the same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), and the flow through global placement with the floorplan and scan check and
