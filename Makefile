@@ -10,7 +10,8 @@ include flow/views.mk
 .PHONY: test reference reference-vectors function early signoff views clean picture
 
 # CI: model, function checks, the flow through global placement and the early sign-off run
-test: reference function flow-ci check-four-state check-four-state-bad-reset check-slvt-share check-slvt-share-bad
+test: reference function flow-ci check-four-state check-four-state-bad-reset check-slvt-share check-slvt-share-bad \
+    check-synth-repeat check-synth-repeat-bad
 
 # reference model, schedule tables and their planted faults
 reference:

@@ -102,7 +102,12 @@ close $channel
 abc -script "+strash;dch;map -a;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
     {*}$abc_libs {*}$synth_dont_use -constr $abc_constraints -D $core_period
 
+# splitnets makes the new wires in the order of the old wires' addresses, which changes from
+# run to run, and opt_clean then keeps other names on the buffered aliases: without the sort,
+# two runs of one commit gave netlists that differ in 260 to 318 lines. Sorted, runs in two
+# checkouts gave equal netlists.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -16,6 +16,7 @@ CHECKS_LIBERTY = $(foreach vt,LVT SLVT RVT,$(wildcard $(CHECKS_LIB)/asap7sc7p5t_
 .PHONY: check-scan-flush check-scan-flush-bad
 .PHONY: check-gated-power check-gated-power-bad
 .PHONY: check-trunk check-trunk-bad
+.PHONY: check-synth-repeat check-synth-repeat-bad
 
 checks: check-four-state check-four-state-netlist check-slvt-share check-scan-flush check-gated-power
 
@@ -125,3 +126,20 @@ check-trunk-bad:
 	@grep -E '^MISS clk_core skew' $(CHECKS_OUT)/trunk/bad.rpt | \
 	    awk '{print} $$4 > 150 {found = 1} END {exit !found}' || \
 	    { echo "the delayed gate did not show as more than 150 ps of skew"; exit 1; }
+
+# Synthesis again in a folder of its own; its netlist must equal the flow's
+SYNTH_REPEAT := $(CHECKS_OUT)/synth_repeat
+
+check-synth-repeat: flow-synth
+	@rm -rf $(SYNTH_REPEAT) && mkdir -p $(SYNTH_REPEAT)
+	FLOW_BUILD=$(SYNTH_REPEAT) FLOW_THREADS=$(FLOW_THREADS) yosys -q -l $(SYNTH_REPEAT)/yosys.log -c flow/synth.tcl
+	bash scripts/compare_netlists.sh $(FLOW_RESULTS)/1_synth.v $(SYNTH_REPEAT)/results/1_synth.v
+
+check-synth-repeat-bad: flow-synth
+	@mkdir -p $(CHECKS_OUT)/synth_repeat_bad
+	bash tests/cases/netlist_alias_renamed.sh $(FLOW_RESULTS)/1_synth.v $(CHECKS_OUT)/synth_repeat_bad/1_synth.v
+	@if bash scripts/compare_netlists.sh $(FLOW_RESULTS)/1_synth.v $(CHECKS_OUT)/synth_repeat_bad/1_synth.v \
+	    > $(CHECKS_OUT)/synth_repeat_bad.log 2>&1; then \
+	    echo "synth_repeat passed a netlist with one buffer input renamed"; exit 1; \
+	fi
+	@grep '^FAIL synth_repeat: the netlists differ in 2 lines' $(CHECKS_OUT)/synth_repeat_bad.log
