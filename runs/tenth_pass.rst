@@ -131,3 +131,21 @@ the SLVT share is 1.06% (1,274 of 120,659 cells), gated power 1.74% of full load
 80.0 mW, of which 0.63 mW in 675 clock cells outside the regional trees), the scan flush
 (16 chains, 15,689 flops, longest chain 1,613, 1,536 bits, no mismatch) and both four-state runs
 passed. Their failing cases were not run on this layout; the release run runs them.
+
+Repeatability of synthesis
+--------------------------
+
+The release build, ``make signoff`` in a fresh clone of commit 6665515, synthesized a netlist
+that differs from run 18's (the same commit's RTL and flow) in 260 lines, so every stage after
+it built another layout. Two further runs in one checkout differed from each other in 318
+lines. Checkpoints written after each step showed the design equal up to ABC and different
+after ``splitnets``, which creates the split wires in the order of the old wires' addresses
+(a map keyed by pointer); ``opt_clean`` then keeps other names on the aliases that ``insbuf``
+buffers (``u_loop.select[13]`` into ``select[1]`` in one run, ``select[10]`` into
+``select[6]`` in the other). Running Yosys with address randomization off did not help across
+two checkouts. With ``sort`` after ``splitnets`` (commit e1c130d) four runs, in two checkouts
+and with different environments, gave the same netlist. ``make check-synth-repeat`` now
+synthesizes a second time in a folder of its own and compares the netlists byte for byte; it
+passed on the sorted synthesis, failed on the two unsorted runs (318 lines), and its bad case
+(one buffer input renamed) fails as it must. No layout has been built with the sorted
+synthesis yet.

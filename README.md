@@ -101,8 +101,9 @@ From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commi
 with the function checks running beside the flow and a layout build running on the same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
-coverage, mutants), and the flow through global placement with the floorplan and scan check and
-the early sign-off run. `make signoff` builds the layout to GDS and the hand-off views, runs the
+coverage, mutants), the flow through global placement with the floorplan and scan check and
+the early sign-off run, and a second synthesis in a folder of its own whose netlist must equal
+the flow's (`make check-synth-repeat`). `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off, and then the project's own checks on the finished layout with each one's
 failing case (`scripts/checks.mk`). Every flow stage reruns only when the content of its inputs
 changes, and the stage thread counts are pinned in `flow/flow.mk` (8, and 12 for detailed
