@@ -210,6 +210,16 @@ record of each run that decided something follows the table.
      - 0 after six iterations (run 17's route); the ECO's routing 0 after six
      - 112,100
      - 15,776
+   * - 19 release run (commit 6665515, clean clone)
+     - 2a82cef
+     - GDS and sign-off: SIGNOFF FAIL on rebuilt only (another netlist than run 18's)
+     - +25.4 (sign-off)
+     - 0.0
+     - +1.9 at FF (sign-off), both modes
+     - 0
+     - 0 after eight iterations; the ECO's routing 0 after six
+     - 112,100
+     - 15,819
 
 Records
 -------
@@ -229,3 +239,4 @@ Records
    eighth_pass
    ninth_pass
    tenth_pass
+   release_run

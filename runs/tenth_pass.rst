@@ -149,3 +149,7 @@ synthesizes a second time in a folder of its own and compares the netlists byte 
 passed on the sorted synthesis, failed on the two unsorted runs (318 lines), and its bad case
 (one buffer input renamed) fails as it must. No layout has been built with the sorted
 synthesis yet.
+
+With the sort, two fresh clones of commit 980cab3 built synthesis, floorplan, power grid, scan
+and placement to byte-equal results (``3_place.odb`` equal, every stage's input hash equal);
+the stages after placement were not repeated this way.

@@ -14,13 +14,17 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 ## Targets and results
 
-The block is signed off on run 18 (RTL 2a82cef, flow 406a70f, views committed at 000fbdc;
-`runs/tenth_pass.rst`): its whole sign-off, `signoff run signoff/elmira_dsm.toml -j 6
---record` in the project folder at commit 36ae2ec, gave SIGNOFF PASS with 29 checks passing and
+The block is not released. Run 18 (RTL 2a82cef, flow 406a70f, views committed at 000fbdc;
+`runs/tenth_pass.rst`) passes the whole sign-off: `signoff run signoff/elmira_dsm.toml -j 6
+--record` in the project folder at commit 36ae2ec gave SIGNOFF PASS with 29 checks passing and
 no pending row, and wrote `runs/signoff.csv`. Run 18 was built in a build folder that held run
 17's stages, and `make` found every stage up to detailed routing unchanged, so it started at the
-ECO. A `make signoff` from a clean checkout has not finished yet. Figures come from the runs named
-in the last column, and `runs/index.rst` has the table of runs and a record of each run that
+ECO. The release run, `make signoff` in a clean clone of commit 6665515 (run 19,
+`runs/release_run.rst`), built another layout, because synthesis did not repeat, and gave
+SIGNOFF FAIL with 28 checks passing: only `rebuilt` failed, as its Liberty views differ from
+the committed ones of run 18; its other figures lie within 2% of run 18's. Release 1.0 has
+therefore not been made. Synthesis is repeatable since commit e1c130d, which has not been built
+through a layout yet. Figures come from the runs named in the last column, and `runs/index.rst` has the table of runs and a record of each run that
 decided something. The picture shows the cells of run 18's finished layout by region (S0 red,
 S1 orange, S2 purple, I blue, D green, O cyan, control pink), the SRAMs in grey and the PLL
 keep-out in black. `make picture PICTURE_DB=build/flow/results/6_final.odb` draws it.
@@ -74,8 +78,13 @@ routing again (two registers in run 18).
 
 Still open, or weak:
 
-- The release run, a `make signoff` from a clean checkout, is under way and not yet recorded
-  here.
+- Release 1.0. The release run at 6665515 (run 19) failed `rebuilt` only: synthesis gave
+  another netlist in every run, so no commit before e1c130d can rebuild its committed views.
+  The cause was `splitnets` making wires in address order, and a `sort` after it is the fix
+  (`make check-synth-repeat` now compares two syntheses in CI). With it, two clean clones built
+  synthesis through placement to equal databases; the later stages have not been repeated so.
+  The views must be rebuilt and committed from a build at the fixed commit, and the release
+  run repeated there.
 - The hold margin at FF is 0.3 ps in both modes. The ECO repairs hold to 6 ps on the first
   route's extraction, and its routing of the whole block takes most of that back.
 - A second ECO round that routes only the nets it changes (`make flow-eco-final`) did not
