@@ -63,6 +63,14 @@ layout. Every other check passed, and the figures lie within 2% of run 18's:
      - 341.3 / 55.7
      - 343.8 / 54.7
 
+The project's own checks in the same run passed on run 19's finished layout: ``make
+check-trunk`` at SS and FF, the SLVT share (1.07%, 1,292 cells), gated power (1.75% of full
+load, 0.64 mW in 685 clock cells outside the regional trees), the scan flush (no mismatch) and
+the four-state runs on the RTL and on the netlist. Each failing case failed as it must: the
+trunk (``clk_core`` skew 201.9 ps), the SLVT share (40.42%), gated power (100%), the scan flush
+(chain 3, bit 3) and both four-state cases. ``make signoff`` took 182 minutes and exited with
+an error, from sign-off's verdict.
+
 So the flow closed a second layout of the design, but release 1.0 was not made: the committed
 views cannot be rebuilt from their commit. The sorted synthesis (commit e1c130d) is the fix;
 the views must be rebuilt and committed from a build with it, and the release run repeated
