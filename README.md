@@ -84,9 +84,11 @@ Still open, or weak:
   (`make check-synth-repeat` now compares two syntheses in CI). With it, two clean clones built
   synthesis through placement to equal databases; the later stages have not been repeated so.
   The views must be rebuilt and committed from a build at the fixed commit, and the release
-  run repeated there.
-- The hold margin at FF is 0.3 ps in both modes. The ECO repairs hold to 6 ps on the first
-  route's extraction, and its routing of the whole block takes most of that back.
+  run repeated there. Until then `make signoff` at the current commit builds a layout other
+  than run 18's and fails `rebuilt` too.
+- The hold margin at FF is 0.3 ps in both modes (run 19: 1.9 ps). The ECO repairs hold to
+  6 ps on the first route's extraction, and its routing of the whole block takes most of that
+  back.
 - A second ECO round that routes only the nets it changes (`make flow-eco-final`) did not
   converge in run 18 (102 markers, most on clock nets, cause not traced), and finish does not
   read it.
