@@ -69,8 +69,9 @@ proc slew_violators {} {
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
         lappend pins $pin
     }
-    if {[llength $pins] != [regexp -all {\(VIOLATED\)} $text]} {
-        utl::error FLW 89 "slew report lines not read: [regexp -all {\(VIOLATED\)} $text] violations, [llength $pins] read"
+    set violations [regexp -all {\(VIOLATED\)} $text]
+    if {[llength $pins] != $violations} {
+        utl::error FLW 89 "slew report lines not read: $violations violations, [llength $pins] read"
     }
     return $pins
 }

@@ -16,7 +16,7 @@ if cmp -s "$first" "$second"; then
     echo "PASS synth_repeat: the two netlists are equal"
     exit 0
 fi
-differing=$(diff "$first" "$second" | grep -c '^[<>]')
-diff "$first" "$second" | head -6
-echo "FAIL synth_repeat: the netlists differ in $differing lines"
+differences=$(diff "$first" "$second")
+head -6 <<< "$differences"
+echo "FAIL synth_repeat: the netlists differ in $(grep -c '^[<>]' <<< "$differences") lines"
 exit 1
