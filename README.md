@@ -85,7 +85,7 @@ Still open, or weak:
   synthesis through placement to equal databases; the later stages have not been repeated so.
   The views must be rebuilt and committed from a build at the fixed commit, and the release
   run repeated there. Until then `make signoff` at the current commit builds a layout other
-  than run 18's and fails `rebuilt` too.
+  than run 18's, and `rebuilt` stands in `signoff/pending` with run 19's figures.
 - The hold margin at FF is 0.3 ps in both modes (run 19: 1.9 ps). The ECO repairs hold to
   6 ps on the first route's extraction, and its routing of the whole block takes most of that
   back.
