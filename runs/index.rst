@@ -220,6 +220,16 @@ record of each run that decided something follows the table.
      - 0 after eight iterations; the ECO's routing 0 after six
      - 112,100
      - 15,819
+   * - 20 (commit 3ce93ee, repeatable synthesis)
+     - 2a82cef
+     - GDS, views and sign-off: SIGNOFF PASS
+     - +30.4 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 0 after six iterations; the ECO's routing 0 after eight
+     - 112,100
+     - 15,773
 
 Records
 -------

@@ -5,16 +5,16 @@ elmira_dsm,bench_gated_end_ns,4026.1
 elmira_dsm,bench_gated_start_ns,3084.2
 elmira_dsm,bench_latency_cycles,246
 elmira_dsm,bench_throughput_samples_per_cycle,16
-elmira_dsm,cell_area_um2,15775.5
+elmira_dsm,cell_area_um2,15773.3
 elmira_dsm,core_area_um2,43898.6
 elmira_dsm,die_area_um2,45727.5
 elmira_dsm,excepted_endpoints,292
 elmira_dsm,exceptions,14
-elmira_dsm,hold_slack_ns,0.000315
+elmira_dsm,hold_slack_ns,0.00104
 elmira_dsm,max_delays_ns,0.9
 elmira_dsm,period_ns,0.941176
-elmira_dsm,power_mw,137.023
-elmira_dsm,setup_slack_ns,0.030117
+elmira_dsm,power_mw,136.8
+elmira_dsm,setup_slack_ns,0.030431
 elmira_dsm,synth_cells,112100
 elmira_dsm,timed_endpoints,64816
-elmira_dsm,wire_length_um,703239
+elmira_dsm,wire_length_um,702638
