@@ -230,6 +230,16 @@ record of each run that decided something follows the table.
      - 0 after six iterations; the ECO's routing 0 after eight
      - 112,100
      - 15,773
+   * - 21 release run (commit 401957e, clean clone)
+     - 2a82cef
+     - GDS, views and sign-off with the release bars: SIGNOFF PASS; every database equal to run 20's
+     - +30.4 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 0 after six iterations; the ECO's routing 0 after eight
+     - 112,100
+     - 15,773
 
 Records
 -------
@@ -250,3 +260,4 @@ Records
    ninth_pass
    tenth_pass
    release_run
+   release_1_0
