@@ -38,7 +38,9 @@ and ``ir``, apart from the RTL simulation's run time. ``record`` compared them w
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS elmira_dsm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The project's own checks on run 21's finished layout, from the first call:
+The second call then ran the project's own checks and their failing cases again, with the same
+results as the first, and ``make`` exited with 0 (59 minutes for the call). The own checks on run
+21's finished layout:
 
 .. list-table::
    :header-rows: 1

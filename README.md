@@ -105,8 +105,8 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commit d494c8f,
-with the function checks running beside the flow and a layout build running on the same machine.
+From a clean checkout with an empty HOME (`.ci/run`) it took 16 minutes at commit fdafe11,
+with the function checks running beside the flow and a sign-off run on the same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), the flow through global placement with the floorplan and scan check and
