@@ -5,8 +5,11 @@ Integration notes
 as a flat hardened partition in ASAP7. It takes DFE words on its west edge, drives the abutting
 RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
 the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
-current layout is run 18 (RTL 2a82cef, flow 406a70f), and its whole sign-off passed (29
-checks). Every figure below is run 18's unless another run is named.
+released layout is release 1.0 (commit 401957e, RTL 2a82cef), built as run 20 in the project
+folder and again as run 21 from a clean clone, with byte-equal databases. Its sign-off passed
+with the release bars (29 checks). The IR drop, power, clock arrival, port slack and view
+figures below are run 20's. Other figures are run 18's, the layout before it from the same RTL
+and flow, and say so.
 
 Outline
 -------
@@ -51,7 +54,7 @@ Every pin is a 0.024 x 0.192 um shape at the die edge. The table gives the group
 in which they follow each other along each edge, with the centres of the first and last pin.
 The full pin order is in the pin order view in ``views/``.
 
-.. list-table:: Pins of run 18
+.. list-table:: Pins of release 1.0 (equal to run 18's)
    :header-rows: 1
    :widths: 10 44 8 24 14
 
@@ -177,12 +180,12 @@ on the straps that cross the PLL. A chip whose bumps feed the block at fewer or 
 does not have the IR drop given here.
 
 Sign-off holds this level to the specification's 3% of the supply per rail, counted from those
-points. Run 18 reads 2.61% on VDD (18.3 mV) and 2.16% on VSS (15.2 mV), with the workload's
+points. Run 20 reads 2.86% on VDD (20.0 mV) and 2.17% on VSS (15.2 mV), with the workload's
 activity and 4 mW per input bank and 2.5 mW per output bank. The drop of the chip's own grid,
-bumps and package adds to this. If the chip keeps 3% for the whole path, run 18 leaves it
-0.39 points (about 2.7 mV) on VDD and 0.84 points (about 5.8 mV) on VSS. Sign-off's power on
-the workload is 137.0 mW. With every region gated the standard cells take 1.39 mW against
-80.0 mW at full load (1.74%). The SRAMs' share of power and drop is the assumed bank power
+bumps and package adds to this. If the chip keeps 3% for the whole path, run 20 leaves it
+0.14 points (about 1.0 mV) on VDD and 0.83 points (about 5.8 mV) on VSS. Sign-off's power on
+the workload is 136.8 mW. With every region gated the standard cells take 1.36 mW against
+80.0 mW at full load (1.70%, run 21). The SRAMs' share of power and drop is the assumed bank power
 above, not a model, so these figures are estimates.
 
 Clocks
@@ -227,13 +230,13 @@ Each functional clock passes a clock mux (``u_clkmux_core``, ``u_clkmux_dfe``,
 ``clk_core`` trunk feeds five regional gates and the ``clk_dfe`` branch one. The gate
 controller, the APB registers and the gate enable registers hang on ungated branches.
 
-For the chip's balancing, the trunk report in ``views/`` (run 18's finished layout with the
+For the chip's balancing, the trunk report in ``views/`` (run 20's finished layout with the
 flow's extraction, late arrivals with the 5% derate) gives the clock arrival at each regional
 gate and the earliest and latest arrival at the register and SRAM clock pins. The last column
 is the mean arrival, midway between early and late, over the registers of each clock, as
-sign-off's port skew check reads it on run 18. The port budgets below count from it.
+sign-off's port skew check reads it on run 20. The port budgets below count from it.
 
-.. list-table:: Clock arrival, run 18 (ps)
+.. list-table:: Clock arrival, run 20 (ps)
    :header-rows: 1
 
    * - Clock
@@ -243,29 +246,29 @@ sign-off's port skew check reads it on run 18. The port budgets below count from
      - FF latest
      - Mean, SS / FF
    * - ``clk_core``
-     - 285.6
-     - 341.3
-     - 196.1
-     - 245.9
-     - 286.6 / 202.4
+     - 282.7
+     - 328.8
+     - 195.5
+     - 234.6
+     - 281.5 / 198.4
    * - ``clk_dfe``
-     - 299.7
-     - 308.8
-     - 202.7
-     - 212.7
-     - 283.1 / 193.6
+     - 296.3
+     - 304.0
+     - 200.9
+     - 209.4
+     - 280.0 / 191.8
    * - ``pclk``
      -
      -
      -
      -
-     - 217.3 / 155.1
+     - 218.4 / 156.5
 
 These figures meet the block's own targets of 350 ps insertion and 80 ps skew in each domain.
-The closest is ``clk_core`` at SS, with 341.3 ps insertion (region S1 holds the latest sinks)
-and 55.7 ps skew, while ``clk_dfe`` stays at 308.8 ps and 9.1 ps. The regional gates see the
-clock from 91.0 ps (gate S2, early) to 171.0 ps (gate O, late) at SS on ``clk_core``, and
-gate D sees ``clk_dfe`` at 173.7 to 201.5 ps. The Liberty views carry the block's clock tree
+The closest is ``clk_core`` at SS, with 328.8 ps insertion (region O holds the latest sinks)
+and 46.2 ps skew, while ``clk_dfe`` stays at 304.0 ps and 7.7 ps. The regional gates see the
+clock from 90.6 ps (gate S2, early) to 170.6 ps (gate O, late) at SS on ``clk_core``, and
+gate D sees ``clk_dfe`` at 171.5 to 198.1 ps. The Liberty views carry the block's clock tree
 paths for the chip's timing. ``pclk`` is asynchronous to the other two and needs no balancing
 against them.
 
@@ -329,9 +332,9 @@ arrival.
 The sign-off limits (``[[timing.port]]`` in the sign-off configuration) hold the constraints to
 these budgets. The scan ports have no budget in the specification, so in ``func`` they are
 timed against ``clk_core`` like the DAC lanes, and in ``shift`` every port gets a fifth of the
-scan period. In run 18 every port path meets setup and hold in both modes at SS, TT and FF.
-The ``scan_in`` paths have +10.9 ps of hold at SS (``scan_in[15]``), and the smallest output
-hold is +5.8 ps at FF on ``apb_prdata[11]`` in ``shift``.
+scan period. In run 20 every port path meets setup and hold in both modes at SS, TT and FF.
+The ``scan_in`` paths have +17.0 ps of hold at SS (``scan_in[15]``), and the smallest output
+hold is +3.1 ps at FF on ``apb_prdata[6]`` in ``shift``.
 
 DAC abutment
 ~~~~~~~~~~~~
@@ -341,7 +344,7 @@ on ``dac_lane[2*i+1:2*i]``, the earliest sample on lane 0. Lanes 0 to 7 leave we
 keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must provide:
 
 * Capture registers on the rising edge of ``clk_core`` from the same PLL, balanced to the
-  block's mean ``clk_core`` arrival (286.6 ps at SS and 202.4 ps at FF in run 18).
+  block's mean ``clk_core`` arrival (281.5 ps at SS and 198.4 ps at FF in run 20).
 * A setup time, plus its wire from the pin, of at most 330 ps and no hold time beyond 0 ps,
   both counted from that arrival.
 * At most 3 fF of load on each pin, with its input pins on M5 facing the block's at the same
@@ -349,8 +352,8 @@ keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must pr
 * Acceptance of the idle code ``32'h9999_9999`` while ``dac_valid`` is low, which the DAC turns
   into an 8.5 GHz tone outside the band.
 
-In run 18 every ``clk_core`` port register sees its clock within 23.6 ps of the mean arrival
-at SS, against sign-off's bound of 47.1 ps. The SS Liberty view gives the lanes a rising
+In run 20 every ``clk_core`` port register sees its clock within 16.1 ps of the mean arrival
+at SS, against sign-off's bound of 47.1 ps. Run 18's SS Liberty view gave the lanes a rising
 clock-to-output, at its smallest load of 1.44 fF, of 391.4 to 411.4 ps west of the keep-out
 and 398.4 to 418.7 ps east of it.
 
@@ -492,7 +495,7 @@ so a chain of odd length gives its pattern back inverted.
      - 938
      - no
 
-That is 15,689 flops, and the longest chain has 1,613. The scan flush on run 18's finished
+That is 15,689 flops, and the longest chain has 1,613. The scan flush on run 21's finished
 layout shifted a pattern through every chain and checked 1,536 bits (96 a chain) with no
 mismatch. The reset synchronizers use asynchronous flops and are not in any chain.
 
@@ -518,19 +521,20 @@ outputs is pessimistic and setup on the inputs is optimistic. In run 12 the late
 about 20 ps after the early one at SS on ``dac_lane[0]``, and input setup about 25 ps
 optimistic at SS. These two figures have not been read again on run 18.
 
-The committed views come from run 18's layout (``make views`` at flow 406a70f), and sign-off's
-``rebuilt`` check found the LEF, the Liberty views and the pin order equal to a fresh build of
-run 18. ``make check-views`` compares each Liberty view's 1,671 port arcs with the block's own
-timing of the same paths. On run 18 the worst difference was 0.478 ps at SS, 0.481 ps at TT and
-0.478 ps at FF, each on a ``dac_lane[26]`` clock-to-output, against a 2 ps bound.
+The committed views come from run 20's layout (``make views`` at 3ce93ee), and sign-off's
+``rebuilt`` check found the LEF, the Liberty views and the pin order equal to the fresh build
+of the release run (run 21). ``make check-views`` compares each Liberty view's 1,671 port arcs
+with the block's own timing of the same paths. On run 20 the worst difference was 0.488 ps at
+SS, 0.491 ps at TT and 0.488 ps at FF, each on a ``dac_lane[26]`` clock-to-output, against a
+2 ps bound.
 
 Open items
 ----------
 
-Sign-off has nothing open on run 18. An integrator should still know these limits:
+Sign-off has nothing open on release 1.0. An integrator should still know these limits:
 
-* Hold at FF is met by only +0.3 ps in both modes, on a path inside the block
-  (``u_read_lanes/lane_data[67]`` to ``u_read_lanes/region_data[307]`` D). The Liberty views
+* Hold at FF is met by only +1.0 ps in both modes, on a path inside the block
+  (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, run 20). The Liberty views
   carry no internal path, but a chip that times the block flat, with its own extraction, can
   read that path a few picoseconds lower.
 * The SRAMs have only a typical timing view, which the constraints derate by 10% instead of 5%,
