@@ -6,7 +6,7 @@ as a flat hardened partition in ASAP7. It takes DFE words on its west edge, driv
 RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
 the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
 released layout is release 1.0 (commit 401957e, RTL 2a82cef), built as run 20 in the project
-folder and again as run 21 from a clean clone, with byte-equal databases. Its sign-off passed
+folder and again as run 21 from a clean clone, with equal databases from the clock tree on. Its sign-off passed
 with the release bars (29 checks). The IR drop, power, clock arrival, port slack and view
 figures below are run 20's. Other figures are run 18's, the layout before it from the same RTL
 and flow, and say so.

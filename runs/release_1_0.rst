@@ -17,8 +17,14 @@ had run by then, taking 160 minutes. ``make signoff SIGNOFF_FLAGS=--release`` wa
 same clone and build folder. It found every stage's inputs unchanged, so it ran sign-off with
 the release bars and the own checks again.
 
-Every database of run 21 is byte-equal to run 20's, from synthesis through ``6_final.odb``
-(compared with ``cmp`` at 4_cts, 5_1_global_route, 5_route, each ECO stage and 6_final). The
+Every database of run 21 from the clock tree on is byte-equal to run 20's (compared with
+``cmp`` for every file in the results folder). Synthesis, floorplan, grid and scan are equal too.
+The placed database is not: two cells in ``gen_slice[12]`` (``_7372_`` and
+``current_word[75]``) have their orientations swapped, FS against S, in the DEF of each. The
+clock tree stage's detailed placement gives both the same orientation again, so
+``4_1_cts.odb`` and everything after it are equal. The cause, a tie in the detailed placer's
+mirroring that breaks differently between runs, is a guess that has not been traced. The SPEF
+files differ only in their date line. The
 two GDS files differ only in the dates of their library and structure records: with those
 zeroed, their SHA-256 digests are equal. The views that run 21 built equal the committed ones,
 so ``rebuilt`` passed 5 of 5 items in the clone. Its report.json marks the run as a release

@@ -18,7 +18,7 @@ Release 1.0 is commit 401957e. `make signoff` in a fresh clone of it, with an em
 folder, built the layout, the views and the own checks (run 21, `runs/release_1_0.rst`), and
 its sign-off with the release bars (`signoff run signoff/elmira_dsm.toml -j 6 --release`,
 from `make signoff SIGNOFF_FLAGS=--release` in the same clone) gave SIGNOFF PASS with 29
-checks passing and nothing open. Every database of run 21 is byte-equal to run 20's, the build
+checks passing and nothing open. Every database of run 21 from the clock tree on is byte-equal to run 20's, the build
 in the project folder at 3ce93ee from which the views in `views/` were committed, and the
 views that run 21 built equal the committed ones (`rebuilt` 5 of 5). `runs/signoff.csv` was
 written by `--record` on run 20 at 401957e (SIGNOFF PASS, 29 passed), so it holds run 21's
@@ -71,8 +71,8 @@ finished netlist, `make check-trunk`, the SLVT share and the gated power, and ea
 failing case fails.
 
 What the last runs changed (`runs/release_1_0.rst`): synthesis is repeatable since e1c130d
-(a sort after `splitnets`), so a clean clone now builds the same databases, from synthesis to
-`6_final.odb`, as the project folder did, and the committed views are rebuilt equal. The flow
+(a sort after `splitnets`), so a clean clone now builds the same databases as the project folder did,
+from the clock tree to `6_final.odb`, and the committed views are rebuilt equal. The flow
 itself is run 18's (`runs/tenth_pass.rst`).
 
 Still open, or weak:
@@ -92,6 +92,9 @@ Still open, or weak:
 - The requirement exempts only the gate controller and the APB registers from the regional
   gates, while the plan also leaves the reset synchronizers ungated (`doc/design_review.rst`,
   K8), a difference of wording that stays open.
+- The placed database did not repeat exactly between run 20 and the release run: two cells'
+  orientations differ (`runs/release_1_0.rst`). The clock tree stage evened them out, and every
+  later database was equal, but a tie elsewhere might not be evened out. Cause not traced.
 - `make check-synth-repeat` writes the flow's yosys command line again instead of sharing it
   with `flow/flow.mk`, so the two must be kept alike by hand.
 
