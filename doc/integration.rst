@@ -6,10 +6,9 @@ as a flat hardened partition in ASAP7. It takes DFE words on its west edge, driv
 RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
 the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
 released layout is release 1.0 (commit 401957e, RTL 2a82cef), built as run 20 in the project
-folder and again as run 21 from a clean clone, with equal databases from the clock tree on. Its sign-off passed
-with the release bars (29 checks). The IR drop, power, clock arrival, port slack and view
-figures below are run 20's. Other figures are run 18's, the layout before it from the same RTL
-and flow, and say so.
+folder with the flow at 3ce93ee and again as run 21 from a clean clone, with equal databases
+from the clock tree on. Its sign-off passed with the release bars (29 checks). Every figure
+below is run 20's unless another run is named.
 
 Outline
 -------
@@ -40,7 +39,7 @@ tracks. No other orientation has been tried.
 
 The keep-out is a fifth of the die's width and a quarter of its height, with its top edge
 rounded up to half a row above a rail. The flow puts a placement blockage and routing
-blockages on M1 to M7 over it and splits the rows around it. On run 18's finished layout
+blockages on M1 to M7 over it and splits the rows around it. On run 20's finished layout
 (``6_final.odb``) no cell, no signal wire and no M1 to M7 supply shape lies inside it, and only
 the VDD and VSS straps on M8 and M9, with the vias between them, cross it. The LEF abstract in
 ``views/`` leaves the keep-out open on M1 to M7: its obstructions there are three rectangles
@@ -54,7 +53,7 @@ Every pin is a 0.024 x 0.192 um shape at the die edge. The table gives the group
 in which they follow each other along each edge, with the centres of the first and last pin.
 The full pin order is in the pin order view in ``views/``.
 
-.. list-table:: Pins of release 1.0 (equal to run 18's)
+.. list-table:: Pins of run 20
    :header-rows: 1
    :widths: 10 44 8 24 14
 
@@ -152,7 +151,8 @@ grid is built by ``flow/pdn.tcl``.
      - 10.8
      - whole die, keep-out included, to the boundary
 
-The M9 straps are at x = 2.26 + 10.8 i um (VSS) and x = 5.26 + 10.8 i um (VDD), 20 of each.
+The 20 VSS straps on M9 have their left edges at x = 2.26 + 10.8 i um and the 20 VDD straps
+at x = 5.26 + 10.8 i um.
 The SRAMs' M4 supply bars are joined from the M5 straps that cross them.
 
 The IR figures assume that the chip feeds the M9 straps from a bump array of 43.2 um pitch (four
@@ -217,13 +217,17 @@ of 8 ps.
 
 ``clk_dfe`` must reach its pin with its rising edges on rising edges of ``clk_core`` at that
 clock's pin. The constraints time the two with no offset at the pins, so any phase error that
-the chip leaves there comes out of the paths from the capture registers (``clk_dfe``) into the
-gearbox (``clk_core``). On run 18's finished layout, with the flow's extraction and one corner
-a session, those paths have 94.1 ps of setup slack at SS (``u_capture/toggle`` into
-``u_gearbox/half[81]``) and 8.0 ps of hold slack at FF (``u_capture/word[136]`` into
-``u_gearbox/half[136]``). ``clk_dfe`` may therefore arrive at most about 94 ps after
-``clk_core`` and about 8 ps before it. Either parity of the ``clk_core`` edges works, because a
-burst takes its first word at the first DFE edge at or after the end of WAKE.
+the chip leaves there comes out of the paths between the two clocks. The tightest of them go
+from the capture registers (``clk_dfe``) into the gearbox (``clk_core``). On run 20's finished
+layout, with the flow's extraction and one corner a session, those paths have 47.8 ps of setup
+slack at SS (``u_capture/toggle`` into ``u_gearbox/half[66]``) and 6.5 ps of hold slack at FF
+(``u_capture/word[284]`` into ``u_gearbox/half[124]``). ``clk_dfe`` may therefore arrive at most
+about 48 ps after ``clk_core`` and about 6 ps before it. Run 18 left about 94 ps and 8 ps, so
+the late side is half what it was. The other register paths from ``clk_dfe`` into ``clk_core``,
+which end in the sequencer, the gate controller and the gate enable registers, have at least
+155.7 ps of setup and 25.2 ps of hold. The only register path the other way, from the gate D
+enable register into its gate, has 582.5 ps and 99.6 ps. Either parity of the ``clk_core`` edges
+works, because a burst takes its first word at the first DFE edge at or after the end of WAKE.
 
 Each functional clock passes a clock mux (``u_clkmux_core``, ``u_clkmux_dfe``,
 ``u_clkmux_apb``) that selects ``scan_clk`` while ``test_mode`` is high. Behind the muxes the
@@ -353,9 +357,9 @@ keep-out and lanes 8 to 15 east of it, as in the pin table. The DAC side must pr
   into an 8.5 GHz tone outside the band.
 
 In run 20 every ``clk_core`` port register sees its clock within 16.1 ps of the mean arrival
-at SS, against sign-off's bound of 47.1 ps. Run 18's SS Liberty view gave the lanes a rising
-clock-to-output, at its smallest load of 1.44 fF, of 391.4 to 411.4 ps west of the keep-out
-and 398.4 to 418.7 ps east of it.
+at SS, against sign-off's bound of 47.1 ps. The SS Liberty view gives the lanes a rising
+clock-to-output, at its smallest load of 1.44 fF, of 387.4 to 406.8 ps west of the keep-out
+and 394.0 to 412.9 ps east of it.
 
 Transmit gating
 ---------------
@@ -431,7 +435,7 @@ test enable of the six regional gates, so every region gets ``scan_clk``. Chain 
 ``scan_in[i]`` to ``scan_out[i]``. Every scan flop (``SDFH``) passes its scan input on inverted,
 so a chain of odd length gives its pattern back inverted.
 
-.. list-table:: Chains of run 18
+.. list-table:: Chains of run 20
    :header-rows: 1
 
    * - Chain
@@ -517,9 +521,11 @@ folder. The constraints for the integrator are built as ``elmira_dsm_func.sdc`` 
 ``elmira_dsm_shift.sdc``, with every budget's reference register named, since
 ``constraints/*.sdc`` read a script of the sign-off installation. The Liberty views carry no
 on-chip variation, and their clock-to-output is the late arrival only, so hold at the top on the
-outputs is pessimistic and setup on the inputs is optimistic. In run 12 the late arrival was
-about 20 ps after the early one at SS on ``dac_lane[0]``, and input setup about 25 ps
-optimistic at SS. These two figures have not been read again on run 18.
+outputs is pessimistic and setup on the inputs is optimistic. On run 20 at SS, timed as the
+view is written and with 3 fF on the pin, ``dac_lane[0]`` has a late arrival of 410.4 ps, which
+is the view's figure, and an early arrival of 390.7 ps, or 371.1 ps with the 5% derate. The
+block's own input setup with the derate is 13.2 to 27.2 ps larger than the view's setup arcs
+(18.1 to 21.1 ps on ``dfe_data``, 27.2 ps on ``dfe_valid``).
 
 The committed views come from run 20's layout (``make views`` at 3ce93ee), and sign-off's
 ``rebuilt`` check found the LEF, the Liberty views and the pin order equal to the fresh build
