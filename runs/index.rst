@@ -232,7 +232,7 @@ record of each run that decided something follows the table.
      - 15,773
    * - 21 release run (commit 401957e, clean clone)
      - 2a82cef
-     - GDS, views and sign-off with the release bars: SIGNOFF PASS; every database equal to run 20's
+     - GDS, views and sign-off with the release bars: SIGNOFF PASS; every database from the clock tree on equal to run 20's
      - +30.4 (sign-off)
      - 0.0
      - +1.0 at FF (sign-off), both modes

@@ -24,7 +24,8 @@ The placed database is not: two cells in ``gen_slice[12]`` (``_7372_`` and
 clock tree stage's detailed placement gives both the same orientation again, so
 ``4_1_cts.odb`` and everything after it are equal. The cause, a tie in the detailed placer's
 mirroring that breaks differently between runs, is a guess that has not been traced. The SPEF
-files differ only in their date line. The
+files differ only in their date line, and the stream-out's layer file only in the depth of its
+relative LEF paths, since the clone lies one folder deeper. The
 two GDS files differ only in the dates of their library and structure records: with those
 zeroed, their SHA-256 digests are equal. The views that run 21 built equal the committed ones,
 so ``rebuilt`` passed 5 of 5 items in the clone. Its report.json marks the run as a release
@@ -67,7 +68,7 @@ results as the first, and ``make`` exited with 0 (59 minutes for the call). The 
      - each failed as it must (trunk skew 207.9 ps, SLVT 40.55%, gated power 100%, a chain that
        does not shift, two four-state runs with an unknown control output)
 
-Run 20 against run 18 and run 19, all from sign-off:
+Run 20 against run 18 and run 19, from sign-off and, for the clock rows, the trunk reports:
 
 .. list-table::
    :header-rows: 1
