@@ -411,7 +411,8 @@ synchronizers, so the chip needs no synchronous release.
    * - Resets
      - The ``clk_core`` and ``clk_dfe`` logic. A burst in progress is lost, the lanes are idle
        and ``dac_valid`` low from the second edge after the fall, DFE words are ignored, and
-       every APB access ends with ``apb_pslverr``. The counters and the map keep their values
+       an APB access whose setup phase is sampled while ``rst_n`` is low ends with
+       ``apb_pslverr``. The counters and the map keep their values
      - The APB logic on both sides of the handshake, counters and map included. Transmit
        goes on unchanged
    * - First access after
@@ -533,6 +534,12 @@ of the release run (run 21). ``make check-views`` compares each Liberty view's 1
 with the block's own timing of the same paths. On run 20 the worst difference was 0.488 ps at
 SS, 0.491 ps at TT and 0.488 ps at FF, each on a ``dac_lane[26]`` clock-to-output, against a
 2 ps bound.
+
+Note that ``elmira_dsm_shift.sdc`` holds ``scan_en`` at 1, as sign-off's shift mode does.
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so a flat shift run
+in OpenSTA with that file leaves every register behind the six regional gates untimed and
+reports no error. Such a run must leave ``scan_en`` free, with the 2 ns budget of the other
+ports, as the flow's own shift constraints do.
 
 Open items
 ----------

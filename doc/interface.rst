@@ -133,6 +133,7 @@ Clocks
 other rising edge of ``clk_core``, and paths between the two are timed as synchronous. In this
 document an edge is a rising edge of ``clk_core``, and a DFE edge is one at which ``clk_dfe``
 rises too. Edge times are counted in ``clk_core`` cycles. ``pclk`` has no relation to either.
+It may stop between accesses, and transmit and the event counters go on without it.
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -238,10 +239,11 @@ We number the events of one burst as follows.
 
 * ``t0`` is the edge at which ``tx_on`` is sampled high in OFF. The controller is in WAKE for
   the edges ``t0+1`` to ``t0+W-1`` and does not look at ``tx_on`` there.
-* ``a = t0 + W`` is the first edge in RUN. ``e0``, the first DFE edge at or after ``a``, takes
-  the first word of the sample stream, so ``e0`` is ``t0 + W`` or ``t0 + W + 1``. The word at
-  ``e0`` is word 0 and holds stream samples 0 to 31. The word at DFE edge ``e0 + 2*j`` is word
-  ``j`` and holds samples ``32*j`` to ``32*j+31``. Words before ``e0`` are dropped.
+* ``a = t0 + W`` is the first edge in RUN. ``e0`` is the first DFE edge at or after ``a``, so
+  ``e0`` is ``t0 + W`` or ``t0 + W + 1``. If ``tx_on`` is sampled high at ``a`` and at ``e0``,
+  the word at ``e0`` is the first word of the sample stream. It is word 0 and holds stream
+  samples 0 to 31. The word at DFE edge ``e0 + 2*j`` is word ``j`` and holds samples ``32*j`` to
+  ``32*j+31``. Words before ``e0`` are dropped.
 * ``t1`` is the first edge at or after ``a`` at which ``tx_on`` is sampled low. The controller
   enters DRAIN there.
 * ``E = t1 + N`` is the edge at which the lanes return to the idle code, ``dac_valid`` falls and
@@ -260,9 +262,9 @@ cycle after edge ``e0 + L + n``, so the two halves of word ``j`` appear at ``e +
 shown, and the words after the last real one carry the codes of the zero samples that follow
 it. Whenever ``dac_valid`` is low, ``dac_lane`` carries the idle code.
 
-A burst whose ``tx_on`` is already low at ``a`` accepts no word. Its stream never starts, so it
-shows nothing and ``dac_valid`` stays low, but it still goes through DRAIN from ``t1 = a`` to
-``E``.
+A burst whose ``tx_on`` is sampled low at ``a`` or at ``e0`` accepts no word. Its stream never
+starts, so it shows nothing and ``dac_valid`` stays low, but it still goes through DRAIN from
+``t1`` to ``E``.
 
 Example (``W = 8``, DFE edges at even edge numbers): ``tx_on`` is sampled high at edge 101, so
 ``a = 109`` and the first word is the one at edge 110. ``tx_on`` is sampled low at edge 1001,
@@ -319,15 +321,19 @@ count it.
 
 A ``tx_on`` sampled high at ``E`` or later is a new burst from OFF with ``t0`` at that edge.
 ``dac_valid`` falls at ``E`` in any case. For example, a receive slot that ends exactly at ``E``
-gives one idle lane cycle and a new burst with a new state clear.
+starts a new burst with ``t0 = E`` and a new state clear, and the lanes stay idle from ``E``
+until edge ``e0 + L`` of that burst.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk_core`` and ``clk_dfe`` logic, and ``presetn`` the APB logic. Each is
-asserted asynchronously and released through a two-flop synchronizer in every clock domain it
-resets. The regional clocks are held running while ``rst_n`` or any of its synchronized copies is
-asserted, so that the synchronous resets reach every region.
+``rst_n`` resets the ``clk_core`` and ``clk_dfe`` logic, and ``presetn`` the APB logic. ``rst_n``
+is asserted asynchronously and released through a two-flop synchronizer on ``clk_core`` and
+another on ``clk_dfe``. ``presetn`` is asserted asynchronously on the ``pclk`` side and released
+there through a two-flop synchronizer. The ``clk_core`` side of the APB logic takes that
+synchronized copy through a second two-flop synchronizer on ``clk_core``, so it enters and
+leaves reset after the ``pclk`` side. The regional clocks are held running while ``rst_n`` or
+any of its synchronized copies is asserted, so that the synchronous resets reach every region.
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +353,12 @@ asserted, so that the synchronous resets reach every region.
      - Looked at from edge ``Rd + 2``, where ``Rd`` is the first DFE edge at which ``rst_n`` is
        high
    * - APB
-     - Every access ends with ``apb_pslverr``, see below
+     - An access whose setup phase is sampled while ``rst_n`` is low ends with ``apb_pslverr``,
+       see below
      - Normal, see below for the first cycles
    * - Registers
-     - Counters and map keep their values, STATUS cannot be read
+     - Counters and map keep their values and count every event made on an edge before
+       ``rst_n`` falls. STATUS cannot be read
      - STATUS shows OFF with every gate closed
 
 ``rst_n`` must stay low for at least 8 ``clk_core`` cycles (four ``clk_dfe`` cycles, 7.53 ns), the
@@ -359,10 +367,12 @@ If ``tx_on`` is high when the controller leaves reset, a burst starts with ``t0 
 
 ``presetn`` resets the APB logic on both sides of the handshake, including MISMATCH_COUNT,
 MISMATCH_MAP, GAP_COUNT and BURST_COUNT. Transmit goes on unchanged, and events while the core side
-is held in reset are not counted. ``presetn`` must stay low for at least two ``pclk`` cycles. While
-it is low, ``apb_pready`` and ``apb_pslverr`` are low. We call ``P1``, ``P2``, ``P3`` and ``P4`` the
-first four ``pclk`` edges at which ``presetn`` is high. The APB logic samples its inputs from ``P3``
-on.
+is held in reset are not counted. ``presetn`` must stay low for at least two ``pclk`` cycles. We
+call ``P1``, ``P2``, ``P3`` and ``P4`` the first four ``pclk`` edges at which ``presetn`` is high.
+From the first ``pclk`` edge after ``presetn`` falls up to ``P3``, ``apb_pready`` and
+``apb_pslverr`` are low. The APB logic samples its inputs from ``P3`` on. An event made before
+the second ``clk_core`` edge after ``P2`` is not counted, and one made from the third on is. For
+an event made on the second edge the outcome is free.
 
 APB registers
 -------------
@@ -392,7 +402,8 @@ the write itself, except MISMATCH_MAP, which clears the bits written as 1.
      - STATUS
      - RO
      - [1:0] state (0 OFF, 1 WAKE, 2 RUN, 3 DRAIN), [2] ``tx_on`` as last sampled, [3]
-       ``dac_valid``, [13:8] gate enables of regions D, I, S0, S1, S2, O (bit 8 is D)
+       ``dac_valid``, [13:8] gate enables of regions D, I, S0, S1, S2, O (bit 8 is D). The state
+       is WAKE from edge ``t0 + 1``, RUN from ``a + 1``, DRAIN from ``t1 + 1`` and OFF from ``E``
    * - 0x00C
      - MISMATCH_COUNT
      - RO, write clears

@@ -377,9 +377,11 @@ Let t0 be the edge that registers ``tx_on`` high while the controller is in OFF.
 enters WAKE on edge t0 + 1 and opens the gate enables one per cycle in data-flow order: D on edge
 t0 + 1, I on t0 + 2, S0 on t0 + 3, S1 on t0 + 4, S2 on t0 + 5 and O on t0 + 6. A region receives
 its first clock edge one edge after its enable is set. WAKE lasts W = 8 cycles. The first DFE word
-accepted is the one sampled at the first ``clk_dfe`` edge at or after t0 + 8, provided ``tx_on`` is
-registered high on that edge, so e0 is t0 + 8 or t0 + 9. Earlier words are dropped. The controller
-is in RUN from edge t0 + 9. The burst pulse for BURST_COUNT is made on edge t0 + 1.
+accepted is the one sampled at the first ``clk_dfe`` edge at or after t0 + 8, so e0 is t0 + 8 or
+t0 + 9, provided ``tx_on`` is registered high on edge t0 + 8 and on e0. Earlier words are dropped.
+If either of the two edges registers ``tx_on`` low, the burst accepts no word and goes through
+DRAIN as below. The controller is in RUN from edge t0 + 9. The burst pulse for BURST_COUNT is made
+on edge t0 + 1.
 
 The sequencer starts on edge e0 + 1 with the first half-word. The slice clear travels on the read
 lanes and clears the state registers, input terms and buffers of every slice on edge e0 + 6. From
