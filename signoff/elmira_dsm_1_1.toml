@@ -1,0 +1,36 @@
+# Release 1.1: the functional ECO on release 1.0's finished layout (eco/core_side_reset.mk)
+include = ["signoff/elmira_dsm.limits.toml", "signoff/elmira_dsm.common.toml"]
+name = "elmira_dsm-1_1"
+design = "build/eco/core_side_reset/source/design.json"
+
+[files]
+synth = "build/eco/core_side_reset/flow/results/1_synth.v"
+odb = "build/eco/core_side_reset/flow/results/6_final.odb"
+gds = "build/eco/core_side_reset/flow/results/6_final.gds"
+
+[frozen]
+start = "build/flow/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+except = ["u_apb/eco*"]
+reason = "the ECO's own cells: the new gates of the changed cones (u_apb/eco*)"
+
+# hand-off views of release 1.1
+[[rebuilt]]
+committed = "views/release_1_1/elmira_dsm.lef"
+built = "build/eco/core_side_reset/flow/views/elmira_dsm.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/elmira_dsm_SS.lib"
+built = "build/eco/core_side_reset/flow/views/elmira_dsm_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/elmira_dsm_TT.lib"
+built = "build/eco/core_side_reset/flow/views/elmira_dsm_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/elmira_dsm_FF.lib"
+built = "build/eco/core_side_reset/flow/views/elmira_dsm_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/elmira_dsm_pins.txt"
+built = "build/eco/core_side_reset/flow/views/elmira_dsm_pins.txt"
