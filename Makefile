@@ -6,12 +6,13 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/views.mk
 -include scripts/checks.mk
+include eco/core_side_reset.mk
 
-.PHONY: test reference reference-vectors function early signoff views clean picture
+.PHONY: test reference reference-vectors function function-1.1 early signoff views clean picture
 
 # CI: model, function checks, the flow through global placement and the early sign-off run
-test: reference function flow-ci check-four-state check-four-state-bad-reset check-slvt-share check-slvt-share-bad \
-    check-synth-repeat check-synth-repeat-bad
+test: reference function function-1.1 flow-ci check-four-state check-four-state-bad-reset check-slvt-share \
+    check-slvt-share-bad check-synth-repeat check-synth-repeat-bad
 
 # reference model, schedule tables and their planted faults
 reference:
@@ -22,6 +23,10 @@ reference-vectors:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+# the same on release 1.1's patched RTL and testbench
+function-1.1: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function_1_1
 
 early: flow-early
 
@@ -53,7 +58,7 @@ signoff: flow-finish
 views: views-commit
 
 clean:
-	rm -rf build/flow build/signoff build/checks
+	rm -rf build/flow build/signoff build/checks build/eco
 
 check-slvt-share check-slvt-share-bad: flow-place
 

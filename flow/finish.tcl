@@ -1,7 +1,12 @@
 # Finish: parasitics, netlist, DEF, LEF abstract, GDS and the timing report
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_4_eco_vt
+# A functional ECO finishes its own routed stage in its own build folder (FINISH_START).
+set start 5_4_eco_vt
+if {[info exists ::env(FINISH_START)]} {
+    set start $::env(FINISH_START)
+}
+open_stage $start
 set_parasitic_model
 set ::clock_tree_built 1
 

@@ -37,8 +37,13 @@ endef
 .PHONY: flow-eco-post flow-eco-final
 .PHONY: flow-ci flow-early flow-clean check-floorplan check-floorplan-bad check-flow-bad
 
+# FLOW_RTL_DIR: a patched copy of rtl/ for a functional ECO, synthesized the same way
+FLOW_RTL_DIR ?= rtl
+FLOW_RTL_FILES := $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
+FLOW_RTL_ENV := $(if $(filter-out rtl,$(FLOW_RTL_DIR)),FLOW_RTL="$(FLOW_RTL_FILES)" )
+
 flow-synth:
-	$(call flow_stage,$(FLOW_RESULTS)/1_synth.v,$(sort $(wildcard rtl/*.sv)) $(FLOW_SETUP) flow/synth.tcl,yosys -q -l $(FLOW_LOGS)/yosys.log -c flow/synth.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/1_synth.v,$(FLOW_RTL_FILES) $(FLOW_SETUP) flow/synth.tcl,$(FLOW_RTL_ENV)yosys -q -l $(FLOW_LOGS)/yosys.log -c flow/synth.tcl)
 
 flow-floorplan: flow-synth
 	$(call flow_stage,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOW_RESULTS)/1_synth.v $(FLOW_SDC) $(FLOW_COMMON) flow/floorplan.tcl,$(FLOW_OPENROAD) flow/floorplan.tcl)

@@ -29,9 +29,11 @@ views-build: $(VIEWS_AFTER)
 	$(call flow_stage,$(VIEWS_DIR)/elmira_dsm_shift.sdc,$(VIEWS_FINAL) $(VIEWS_PARASITICS) $(FLOW_SDC) $(FLOW_COMMON) flow/view_sdc.tcl,FLOW_MODE=shift $(FLOW_OPENROAD) flow/view_sdc.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/6_final_logic.v,$(VIEWS_FINAL) scripts/write_netlist.tcl,CHECK_DB=$(VIEWS_FINAL) CHECK_NETLIST=$(FLOW_RESULTS)/6_final_logic.v $(FLOW_OPENROAD) scripts/write_netlist.tcl)
 
+VIEWS_COMMIT_DIR ?= views
+
 views-commit: views-build
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
 
 # The release build makes the views that sign-off's rebuilt check compares with views/.
 signoff: views-build

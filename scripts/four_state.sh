@@ -8,6 +8,7 @@ netlist=${NETLIST:-}
 models=${MODELS:-tests/models/asap7_cells.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v}
 plusargs=${PLUSARGS:-}
 limit=${CHECK_TIMEOUT:-3600}
+design_json=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
 fail() {
@@ -23,9 +24,9 @@ if [ -n "$netlist" ]; then
     design="$netlist $cells"
     echo "four_state: netlist $netlist"
 else
-    design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-        fail "design.json unreadable"
-    echo "four_state: RTL of design.json"
+    design=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") ||
+        fail "$design_json unreadable"
+    echo "four_state: RTL of $design_json"
 fi
 
 command -v iverilog >/dev/null || fail "no iverilog"

@@ -10,6 +10,7 @@ limit_pct=${GATED_LIMIT_PCT:-15}
 full_window=${FULL_WINDOW:-full_load_start_ns full_load_end_ns}
 gated_window=${GATED_WINDOW:-gated_start_ns gated_end_ns}
 cells=build/checks/models/asap7_cells_two_state.v
+bench=${TB_DIR:-tb}
 openroad="openroad -no_init -no_splash -exit -threads 1"
 mkdir -p "$out" "$build"
 
@@ -23,14 +24,14 @@ fail() {
 echo "gated_power: netlist and parasitics of $database"
 
 # Gate-level workload run, rebuilt only when the database or a source changed
-stamp=$(cat "$database" tests/power_trace.sv tests/models/fakeram_*.v "$cells" tb/*.sv | sha256sum | cut -c1-16)
+stamp=$(cat "$database" tests/power_trace.sv tests/models/fakeram_*.v "$cells" "$bench"/*.sv | sha256sum | cut -c1-16)
 if [ "$(cat "$build/build.stamp" 2>/dev/null)" != "$stamp" ]; then
     rm -f "$build/build.stamp"
     CHECK_DB=$database CHECK_NETLIST=$build/netlist.v $openroad scripts/write_netlist.tcl > "$build/netlist.log" 2>&1 ||
         { tail -5 "$build/netlist.log"; fail "netlist not written"; }
     verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style -O1 --top-module power_trace \
         -Mdir "$build/obj" -j 3 --build-jobs 3 --output-groups 24 \
-        tb/elmira_dsm_ref_pkg.sv tb/elmira_dsm_tb.sv tests/power_trace.sv \
+        "$bench"/elmira_dsm_ref_pkg.sv "$bench"/elmira_dsm_tb.sv tests/power_trace.sv \
         tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v "$cells" "$build/netlist.v" \
         > "$build/build.log" 2>&1 || { grep -m5 '%Error' "$build/build.log"; fail "verilator stopped"; }
     echo "$stamp" > "$build/build.stamp"
