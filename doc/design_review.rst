@@ -319,3 +319,31 @@ requirements and the plan. The findings below were shown with worked cases. Resu
        trunk, while the Clocks section uses only the west one.
      - The floorplan text now says that the east column has no planned use.
      - Text only.
+
+Faults found after release 1.0
+-------------------------------
+
+Each fault below was shown on the released RTL with a failing case and is mended by a
+functional ECO on the released layout (``eco/``), which makes the next release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by, and result
+   * - E1
+     - The APB core side saw ``rst_n`` through its own two-flop synchronizer of the ``clk_core``
+       copy. With ``rst_n`` falling between the two ``clk_core`` edges after a STATUS read's
+       setup edge, the gate controller took its reset on the first of them and the core side
+       performed the read on the next, returning ``32'h0000_3F00`` without ``apb_pslverr``. On
+       release, the controller also waits for the ``clk_dfe`` copy, which the core side did not
+       follow, so a ``clk_dfe`` copy one edge late gave the same value.
+     - Release 1.1: the core side's synchronizer is cleared by the controller's own reset
+       condition (either synchronized copy low), so the core side is in reset on every edge on
+       which the controller is, and leaves it two edges after the controller.
+     - Bench run ``test=reset_core`` of release 1.1, with the two ``rst_n`` sweeps. Result: on
+       the 1.0 RTL the run fails with 5 fall-sweep and 20 release-sweep reads of
+       ``32'h0000_3F00``; on the 1.1 RTL it passes.

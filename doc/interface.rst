@@ -456,20 +456,30 @@ The following accesses end with ``apb_pslverr`` and have no effect.
    * - Access that starts while the ``pclk`` side sees ``rst_n`` asserted
      - 0
      - no request is made
-   * - Access whose request had not been performed when ``rst_n`` asserted
+   * - Access whose request had not been performed when the gate controller took its reset
      - until the core side leaves reset
      - also for a ``rst_n`` pulse that the ``pclk`` side never sees
    * - Access phase whose setup phase was sampled at ``P1`` or ``P2``
      - ends at ``P4``
      - see Resets
 
+For ``rst_n`` the core side is in reset on every edge on which the gate controller is. It enters
+reset on the first edge at which either synchronized copy of ``rst_n`` is low, which is the edge
+on which the controller takes its reset, and it leaves reset two edges after the first edge at
+which both copies are high again, so after the controller whichever copy releases later. A
+request is never performed on an edge on which the controller is in reset. A read therefore
+never returns the controller's in-reset STATUS value (OFF with every gate enable set,
+``32'h0000_3F00``) without ``apb_pslverr``. A request performed on the edge on which the
+controller takes its reset reads the values from before the reset.
+
 When the core side leaves either reset it loads its acknowledge toggle from the synchronized
 request toggle. A request that was pending then is acknowledged with the error flag and is never
 performed later, so no request is replayed after a reset. A request that reaches the core side
 only after it has left reset is performed normally. An access that was already performed when
-``rst_n`` asserted ends normally, because the acknowledge and the read data are held through the
-reset. Every access in flight at a ``rst_n`` pulse therefore ends either normally with its
-effect, or with ``apb_pslverr`` and no effect, and never hangs.
+the controller took its reset ends normally, because the acknowledge and the read data are held
+through the reset. Every access in flight at a ``rst_n`` pulse therefore ends either normally
+with its effect and a value from before the reset, or with ``apb_pslverr`` and no effect, and
+never hangs.
 
 The ``pclk`` side learns of ``rst_n`` through a two-flop synchronizer. An access that starts
 within four ``pclk`` cycles after ``rst_n`` rises can end either way (normally, or with

@@ -30,7 +30,13 @@ with the runs listed in ``design.json``.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic with an APB access in flight and one in the first cycle
        after it (M6), an 8 ns pulse during an access (C1), ``rst_n`` during OFF with every
-       output checked, starting from random register contents (R3).
+       output checked, starting from random register contents (R3). In release 1.1 two sweeps
+       follow (K10). STATUS reads set up 0.05 to 7.95 ns after ``rst_n`` rises, with the first
+       ``clk_dfe`` pulse after the rise withheld from the DUT in 80 of the 100 reads, so that
+       the ``clk_dfe`` copy of ``rst_n`` releases one ``clk_dfe`` edge after the ``clk_core``
+       copy. A fall of ``rst_n`` placed 0.05 to 29.85 ns after the setup edge of a STATUS read
+       in RUN, in 0.2 ns steps. Every read must end with ``apb_pslverr``, or normally with a
+       value that STATUS could show outside reset, never with ``32'h0000_3F00``.
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, with accesses set up on each phase around it.
    * - ``apb``
@@ -136,6 +142,15 @@ Other limits of the bench:
 * Saturation is checked for GAP_COUNT only. MISMATCH_COUNT and BURST_COUNT would need far more
   than the 40 s that all runs share.
 * The 16-cycle bound on event arrival is checked with a few cycles of margin.
+* The ``rst_n`` sweeps of ``reset_core`` read STATUS only, so a clear inside those windows is
+  checked by the single cases above and not swept. The fall sweep sees one RUN value
+  (``32'h0000_3F06``), because its bursts never reach DAC output. The release sweep keeps
+  ``tx_on`` low, so STATUS bit 2 after such a release is not checked. ``pclk`` and ``clk_core``
+  are commensurate in the bench, so the offsets and phases tried lie on a line rather than
+  filling the grid, although every ``clk_core`` phase and both ``clk_dfe`` parities are
+  reached. A withheld ``clk_dfe`` pulse lies outside the port's clock specification. It is
+  used only while the whole ``clk_dfe`` domain is in reset, to stand for a ``rst_n`` wire or a
+  first synchronizer stage that is late by one ``clk_dfe`` edge.
 * The WAKE order of the gates is not visible at the ports.
 * ``scan_clk`` is never toggled by the bench, so scan shift is left to ``check-scan-flush``.
 * On a netlist started from all-X, Icarus keeps some codes unknown after the burst's state
