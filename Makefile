@@ -60,7 +60,9 @@ views: views-commit
 clean:
 	rm -rf build/flow build/signoff build/checks build/eco
 
-check-slvt-share check-slvt-share-bad: flow-place
+# The SLVT share is judged on the placed database unless another is named (SLVT_AFTER=)
+SLVT_AFTER ?= flow-place
+check-slvt-share check-slvt-share-bad: $(SLVT_AFTER)
 
 # layout picture for the README, from the newest placed or routed database
 PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -43,7 +43,6 @@ proc touch {net} {
     }
 }
 
-remove_fillers
 set ruled_nets [take_off_rules]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
@@ -342,6 +341,28 @@ dict for {name value} $touched {
 }
 utl::info FLW 134 "$removed released cells removed"
 
+# Fill and decaps make room within a few microns of each new cell and come back around it
+# afterwards; all other fill stays as released.
+set fill_masters [lmap name $fill_cells {$db findMaster $name}]
+set room_x [ord::microns_to_dbu 1.0]
+set room_y [ord::microns_to_dbu 0.3]
+set freed 0
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+    set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+    foreach other [$block getInsts] {
+        if {[lsearch -exact $fill_masters [$other getMaster]] < 0} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= $x - $room_x || [$box xMin] >= $x1 + $room_x
+            || [$box yMax] <= $y - $room_y || [$box yMin] >= $y1 + $room_y} continue
+        utl::info FLW 144 "fill [$other getName] ([[$other getMaster] getName]) taken out beside [$inst getName]"
+        odb::dbInst_destroy $other
+        incr freed
+    }
+}
+utl::info FLW 145 "$freed fill and decap cells taken out"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
@@ -353,6 +374,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+filler_placement -prefix ECO_FILLER_ $fill_cells
 check_placement -verbose
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
@@ -361,8 +383,34 @@ foreach inst $new_insts {
 
 # Scan: a new register goes into the chain of its clock's reference register, right after the
 # chain register nearest to it on the same leaf clock net.
-file copy -force $release_results/../reports/scan_chains.rpt $reports_dir/scan_chains.rpt
+# The chain of a register, traced back through SI, and through the buffers that repair put
+# between chain registers, to its scan_in port
+proc chain_of {inst} {
+    set net [[iterm_of $inst SI] getNet]
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+                return $chain
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 140 "the chain through [$inst getName] has no driver on [$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set net [[iterm_of $inst SI] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[iterm_of $inst A] getNet]
+        } else {
+            utl::error FLW 146 "the chain through [$inst getName] ($master) does not lead to a scan_in port"
+        }
+    }
+}
+
 set stitched 0
+set added_to_chain [dict create]
 foreach entry $new_registers {
     lassign $entry inst reference
     set clock [[iterm_of $inst CLK] getNet]
@@ -392,18 +440,33 @@ foreach entry $new_registers {
     lassign $best previous next_input
     set chain_net [[iterm_of $previous QN] getNet]
     [iterm_of $inst SI] connect $chain_net
-    [iterm_of $inst SE] connect [[iterm_of $previous SE] getNet]
+    set enable [[iterm_of $previous SE] getNet]
+    [iterm_of $inst SE] connect $enable
+    touch $enable
     $next_input disconnect
     $next_input connect [[iterm_of $inst QN] getNet]
     touch $chain_net
     touch [[iterm_of $inst QN] getNet]
+    dict incr added_to_chain [chain_of $inst]
     incr stitched
     utl::info FLW 138 "stitched [$inst getName] after [$previous getName], before [[$next_input getInst] getName]"
 }
 utl::info FLW 139 "$stitched new registers stitched into their chains"
-if {$stitched} {
-    utl::error FLW 140 "the chain report does not yet count stitched registers"
+
+# The chain report that the scan flush reads, with the new registers counted
+set channel [open $release_results/../reports/scan_chains.rpt]
+set lines [split [string trimright [read $channel]] "\n"]
+close $channel
+set channel [open $reports_dir/scan_chains.rpt w]
+foreach line $lines {
+    if {[regexp {^(\d+)\s} $line -> chain] && [dict exists $added_to_chain $chain]} {
+        lassign $line chain region clock flops
+        set line [format "%-6d %-6s %-40s %6d" $chain $region $clock [expr {$flops + [dict get $added_to_chain $chain]}]]
+        utl::info FLW 147 "chain $chain: $flops + [dict get $added_to_chain $chain] flops"
+    }
+    puts $channel $line
 }
+close $channel
 
 global_connect
 check_supplies
@@ -412,7 +475,20 @@ dict for {name value} $touched {
     take_up_wire [$block findNet $name]
 }
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
-put_back_rules $ruled_nets
+
+# The clock nets' non-default rule stays off for the detailed routing that follows. With it on,
+# the router read 97 markers across the die on its first pass over the released wires, 88 after
+# the second, every one an M2 spacing between a clock wire and a rail or a neighbour at the
+# rule's double spacing, and it routed 118 nets again to clear them, 68 of them clock nets, which
+# took a scan hold path at FF from +1.0 to -0.4 ps. With the rule off the router keeps every
+# clock net's path, but writes its wires back at the default width. flow/eco_rules.tcl puts the
+# rule back on the nets afterwards.
+utl::info FLW 148 "[llength $ruled_nets] nets keep their wires without their non-default rule"
 utl::info FLW 141 "[dict size $touched] touched nets to route again: [lsort [dict keys $touched]]"
-odb::dbIntProperty_create $block eco_reroute [dict size $touched]
+set property [odb::dbIntProperty_find $block eco_reroute]
+if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block eco_reroute [dict size $touched]
+} else {
+    $property setValue [dict size $touched]
+}
 save_stage ${stage}_repaired
