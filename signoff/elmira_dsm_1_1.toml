@@ -11,8 +11,8 @@ gds = "build/eco/core_side_reset/flow/results/6_final.gds"
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = ["u_apb/eco*"]
-reason = "the ECO's own cells: the new gates of the changed cones (u_apb/eco*)"
+except = ["u_apb.u_core.*", "u_apb.acknowledge_toggle", "u_apb.response_data*", "u_apb.response_error"]
+reason = "the ECO changes the next state of the core side's rst_n copy (u_apb.u_core.core_running and its first stage, renamed as the patched synthesis names them, with two new gates), and every register of the core side reads it: the counters, the mismatch map, the acknowledge toggle and the held answer"
 
 # hand-off views of release 1.1
 [[rebuilt]]
