@@ -4,11 +4,15 @@
 Usage: eco_cones.py RELEASED_NETLIST PATCHED_NETLIST EDITS_TCL
 
 Both netlists come from the flow's own synthesis (flow/synth.tcl), which keeps the units under
-the top as modules. A module whose text is unchanged is left alone. In a changed module every
-net is hashed by its structure, down to registers, macros, module ports and tie cells, and a
-gate of the patched netlist is new only when no released gate drives a net of the same hash.
-Registers pair by name. The edit list names released drivers by instance and pin, so that it
-holds on the routed database, where repair buffers sit between a driver and its loads.
+the top as modules. A module whose cells are unchanged is left alone. In a changed module the
+registers pair by name, and a register's next state counts as changed when its value over
+random vectors of the leaves (ports, registers, macros) differs. ABC maps a module anew when
+another one changes, so structure alone would flag cones whose function is the same. For each
+changed register the patched cone is walked back from its data pin, and it stops at any net
+whose value a released net of the module already has; what lies before that is new. The edit
+list names released drivers by instance and pin, so that it holds on the routed database,
+where repair buffers sit between a driver and its loads. Sign-off's equivalence check proves
+the result.
 """
 
 import glob
