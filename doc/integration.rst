@@ -5,10 +5,13 @@ Integration notes
 as a flat hardened partition in ASAP7. It takes DFE words on its west edge, drives the abutting
 RF DAC from its south edge, and has APB and ``tx_on`` on the north edge and the test ports on
 the east edge. The transmit PLL sits in a keep-out cut into the middle of the south edge. The
-released layout is release 1.0 (commit 401957e, RTL 2a82cef), built as run 20 in the project
-folder with the flow at 3ce93ee and again as run 21 from a clean clone, with equal databases
-from the clock tree on. Its sign-off passed with the release bars (29 checks). Every figure
-below is run 20's unless another run is named.
+released layout is release 1.1, a functional ECO on release 1.0's finished layout that changes
+two gates in the control corner (section Release 1.1). Release 1.0 (commit 401957e, RTL
+2a82cef) was built as run 20 in the project folder with the flow at 3ce93ee and again as run 21
+from a clean clone, with equal databases from the clock tree on, and its sign-off passed with
+the release bars (29 checks). Every figure below is run 20's unless another run is named. The
+ECO leaves the outline, the pins, the LEF abstract, the pin order and every other cell as they
+were, so those figures hold for release 1.1.
 
 Outline
 -------
@@ -528,7 +531,9 @@ is the view's figure, and an early arrival of 390.7 ps, or 371.1 ps with the 5% 
 block's own input setup with the derate is 13.2 to 27.2 ps larger than the view's setup arcs
 (18.1 to 21.1 ps on ``dfe_data``, 27.2 ps on ``dfe_valid``).
 
-The committed views come from run 20's layout (``make views`` at 3ce93ee), and sign-off's
+Release 1.1's views are built the same way from the ECO's finished layout in
+``build/eco/core_side_reset/flow/views/`` and copied into ``views/release_1_1`` by
+``make eco-views-commit``. The committed views in ``views/`` come from run 20's layout (``make views`` at 3ce93ee), and sign-off's
 ``rebuilt`` check found the LEF, the Liberty views and the pin order equal to the fresh build
 of the release run (run 21). ``make check-views`` compares each Liberty view's 1,671 port arcs
 with the block's own timing of the same paths. On run 20 the worst difference was 0.488 ps at
@@ -541,13 +546,39 @@ in OpenSTA with that file leaves every register behind the six regional gates un
 reports no error. Such a run must leave ``scan_en`` free, with the 2 ns budget of the other
 ports, as the flow's own shift constraints do.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the APB registers' ``clk_core`` side. It is now in reset on every edge on
+which the gate controller is, and leaves reset two edges after the controller, so no APB
+request is performed while STATUS holds the controller's in-reset value
+(``32'h0000_3F00``). In release 1.0 a STATUS read could return that value without
+``apb_pslverr`` when ``rst_n`` fell one ``clk_core`` edge before the request arrived, or when
+the ``clk_dfe`` copy of ``rst_n`` released one ``clk_dfe`` edge after the ``clk_core`` copy. The
+interface specification (Transfers) gives the rule.
+
+For the integrator nothing at the ports changes but that behaviour:
+
+* The layout is release 1.0's with two new gates beside the core side's registers (an AND2 and
+  an AND3 at (169.2, 207.1) um), two registers renamed as the patched synthesis names them
+  (``u_apb/u_core.core_running$_SDFF_PN0_`` and ``u_apb/u_core.u_local_reset_sync.first_stage$_SDFF_PN0_``),
+  26 fill and decap cells beside them taken out and the gaps filled again, and six signal nets
+  routed again (``dfe_reset_n``, two branches of ``core_reset_n``, the first stage's output and
+  the two new gates' outputs).
+* The ECO's routing ran with the clock nets' non-default rule off, so the 66 clock nets that
+  carry it keep their paths but are drawn at the default width. The trunk report moved by at
+  most 0.2 ps: ``clk_core`` insertion and skew are 328.9 / 46.2 ps at SS and 234.7 / 39.2 ps at
+  FF, ``clk_dfe`` 304.1 / 7.7 ps and 209.6 / 8.5 ps (``views/release_1_1``, run 23).
+* The views of release 1.1 are in ``views/release_1_1``. The LEF abstract and the pin order are
+  equal to release 1.0's. The Liberty views and the trunk reports were rebuilt.
+
 Open items
 ----------
 
-Sign-off has nothing open on release 1.0. An integrator should still know these limits:
+Sign-off has nothing open on release 1.1. An integrator should still know these limits:
 
 * Hold at FF is met by only +1.0 ps in both modes, on a path inside the block
-  (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, run 20). The Liberty views
+  (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, runs 20 and 23). The Liberty views
   carry no internal path, but a chip that times the block flat, with its own extraction, can
   read that path a few picoseconds lower.
 * The SRAMs have only a typical timing view, which the constraints derate by 10% instead of 5%,

@@ -230,6 +230,26 @@ record of each run that decided something follows the table.
      - 0 after six iterations; the ECO's routing 0 after eight
      - 112,100
      - 15,773
+   * - 22 release 1.0 rebuilt (empty build folder)
+     - 2a82cef
+     - GDS and views; the seven view files equal the committed ones, ``rebuilt`` 5 of 5
+     - +30.4 (finish report)
+     - 0.0
+     - +1.0 (finish report)
+     - 0
+     - 0
+     - 112,100
+     - 15,773
+   * - 23 release 1.1, functional ECO on run 22
+     - 2a82cef with ``eco/core_side_reset.patch``
+     - ECO layout, GDS, views and sign-off: SIGNOFF PASS, 30 passed
+     - +30.5 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 9 after the ECO's first routing iteration, 0 after the second
+     - 112,114
+     - 15,774
    * - 21 release run (commit 401957e, clean clone)
      - 2a82cef
      - GDS, views and sign-off with the release bars: SIGNOFF PASS; every database from the clock tree on equal to run 20's
@@ -261,3 +281,4 @@ Records
    tenth_pass
    release_run
    release_1_0
+   release_1_1

@@ -12,38 +12,52 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 ![layout](doc/layout.png)
 
+## Releases
+
+| release | commit | what | run | sign-off |
+|---|---|---|---|---|
+| 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
+| 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
+
+Both releases build from this checkout with an empty build folder. `make signoff` rebuilds 1.0,
+whose RTL and testbench are `rtl/` and `tb/`, runs its sign-off and the project's own checks.
+`make signoff-1.1` builds 1.0's layout first, applies the patch to a copy of `rtl/` and `tb/`
+(`build/eco/core_side_reset/source`), synthesizes the copy with the flow's own synthesis, puts
+the changed cones into 1.0's finished layout (`flow/eco_cones.py`, `flow/eco_cones.tcl`),
+routes the touched nets, finishes, builds 1.1's views (`views/release_1_1`) and runs 1.1's
+sign-off and the own checks on the ECO's layout (`eco/core_side_reset.mk`). The ECO's scripts
+and patch run at commit 686c657 and later. In this session release 1.0 was rebuilt from an empty
+build folder (run 22, at the pinned thread counts) and gave views byte-equal to the committed
+ones in `views/`; the picture shows run 23's finished layout by region (S0 red, S1 orange, S2
+purple, I blue, D green, O cyan, control pink), with the SRAMs in grey and the PLL keep-out in
+black (`make picture PICTURE_DB=build/eco/core_side_reset/flow/results/6_final.odb`).
+
 ## Targets and results
 
-Release 1.0 is commit 401957e. `make signoff` in a fresh clone of it, with an empty build
-folder, built the layout, the views and the own checks (run 21, `runs/release_1_0.rst`), and
-its sign-off with the release bars (`signoff run signoff/elmira_dsm.toml -j 6 --release`,
-from `make signoff SIGNOFF_FLAGS=--release` in the same clone) gave SIGNOFF PASS with 29
-checks passing and nothing open. Every database of run 21 from the clock tree on is byte-equal to run 20's, the build
-in the project folder at 3ce93ee from which the views in `views/` were committed, and the
-views that run 21 built equal the committed ones (`rebuilt` 5 of 5). `runs/signoff.csv` was
-written by `--record` on run 20 at 401957e (SIGNOFF PASS, 29 passed), so it holds run 21's
-figures too. Figures come from the runs named in the last column, and `runs/index.rst` has
-the table of runs and a record of each run that decided something. The picture shows the
-cells of run 20's finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O
-cyan, control pink), the SRAMs in grey and the PLL keep-out in black. `make picture
-PICTURE_DB=build/flow/results/6_final.odb` draws it.
+Release 1.1, run 23, in the project folder at 686c657: `signoff run signoff/elmira_dsm_1_1.toml
+-j 6 --release` gave SIGNOFF PASS with 31 checks passing (record among them, against the rows
+that a `--record` run on the same layout wrote), `make eco-checks` passed every own check, and
+`make eco-checks-bad` saw each of their six failing cases fail. Release 1.0's figures
+(runs 20 and 21) are within 0.2 ps and 0.2 um2 of these and stand in `runs/release_1_0.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, runs 20 and 21 |
-| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, runs 20 and 21 |
-| setup with OCV, every mode and corner | no negative slack | +30.4 ps (`func`, SS) | runs 20 and 21, sign-off `slack` on `6_final` |
-| hold with OCV, every mode and corner | no negative slack | +1.0 ps at FF in `func` and `shift` (`gen_slice[19].u_slice/word_b[49]` SI); `scan_in` paths +17.0 ps | runs 20 and 21, sign-off `slack` |
-| slew and capacitance | Liberty's and the SDC's limits | met, slew 0.286 ns at most at SS against 0.32 ns | runs 20 and 21, sign-off `electrical` |
-| clock slew | 60 ps at TT | 47.5 ps at most, 0 of 15,700 clock pins over | runs 20 and 21, sign-off `clocks` |
-| port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 16.1 ps against 47.1 ps at SS) | runs 20 and 21, sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.04% (1,257 of 120,701 cells) | run 21, `make check-slvt-share` on `6_final` |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 328.8 ps (SS) and 234.6 ps (FF); `clk_dfe` 304.0 ps (SS) and 209.4 ps (FF) | run 20, `views/trunk_SS.rpt` and `views/trunk_FF.rpt`; run 21 `make check-trunk` |
+| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 23 |
+| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 23 |
+| setup with OCV, every mode and corner | no negative slack | +30.5 ps (`func`, SS) | sign-off `slack`, run 23 |
+| hold with OCV, every mode and corner | no negative slack | +1.0 ps at FF in `func` and `shift` (`gen_slice[19].u_slice/word_b[49]` SI) | sign-off `slack`, run 23 |
+| slew and capacitance | Liberty's and the SDC's limits | met, slew 0.286 ns at most at SS against 0.32 ns | sign-off `electrical`, run 23 |
+| clock slew | 60 ps at TT | 47.5 ps at most, 0 of 15,700 clock pins over | sign-off `clocks`, run 23 |
+| port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 16.1 ps against 47.1 ps at SS) | sign-off `clocks`, run 23 |
+| SLVT share | at most 28% of cells | 1.04% (1,257 cells) | `make eco-checks`, run 23 |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 328.9 ps (SS) and 234.7 ps (FF); `clk_dfe` 304.1 ps (SS) and 209.6 ps (FF) | `views/release_1_1/trunk_SS.rpt` and `trunk_FF.rpt`, `make eco-checks`, run 23 |
 | skew within each domain | at most 80 ps | `clk_core` 46.2 ps (SS) and 39.2 ps (FF); `clk_dfe` 7.7 ps (SS) and 8.5 ps (FF) | as above |
-| gated standard-cell power | at most 15% of full load | 1.70% (1.36 of 80.0 mW), of which 0.60 mW in the clock cells outside the regional trees | run 21, `make check-gated-power` on `6_final` |
-| static IR drop | at most 3% per rail | 2.86% on VDD (20.0 mV) and 2.17% on VSS (15.2 mV) | runs 20 and 21, sign-off `ir` |
-| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | runs 20 and 21, sign-off `drc`, `lvs`, `routing` |
-| size | planned 50,000 placed instances | 112,100 synthesized cells; 15,773.3 um2 of standard cells after routing | runs 20 and 21 |
+| gated standard-cell power | at most 15% of full load | 1.70% (1.36 of 80.0 mW), of which 0.60 mW in the clock cells outside the regional trees | `make eco-checks`, run 23 |
+| static IR drop | at most 3% per rail | 2.86% on VDD (20.0 mV) and 2.17% on VSS (15.2 mV) | sign-off `ir`, run 23 |
+| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | sign-off `drc`, `lvs`, `routing`, run 23 |
+| no APB transfer while the logic behind it is in reset | as the interface specification's Transfers section | `reset_core` passes on 1.1 with the `rst_n` sweeps (150 falls, 100 releases), and fails on 1.0 with 25 reads of `32'h0000_3F00` | sign-off `bench` and `gatesim`, run 23 |
+| unchanged outside the ECO | 1.0's layout | `frozen` passes: 4 cells added, 2 removed (two renamed registers), 0 moved; 6 nets with other wires, and 66 clock nets on their paths at the default width | sign-off `frozen`, run 23 |
+| size | planned 50,000 placed instances | 112,114 synthesized cells; 15,773.5 um2 of standard cells after routing | run 23 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
@@ -52,36 +66,35 @@ the planned size; nothing was added or cut to reach it. Synthesis that keeps eve
 
 ## Status
 
-Release 1.0 (commit 401957e) is signed off: SIGNOFF PASS with the release bars on the release
-run, and nothing in `signoff/pending`. The RTL is frozen at 2a82cef, with the outline (die
-213.84 um square, 45,727.5 um2) fixed in `doc/plan.rst`; the flow's floorplan stage takes the
-core side as a fixed setting.
+Release 1.1 is signed off on run 23 (SIGNOFF PASS with the release bars, nothing in
+`signoff/pending`). Its RTL is
+1.0's (frozen at 2a82cef, locked) with the patch, and its layout is 1.0's with two gates added in
+the control corner.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/schedule.rst`), the
 reference model (`model/`), the full RTL at 20 slices, the top-level testbench (twelve runs,
-all passing on the RTL), coverage (100% of lines, 99.6% of branches) and mutants (29 of 30 and
-17 of 20 caught), both modes' constraints, and the flow to GDS with 16 scan chains stitched,
-checked in CI through global placement by the floorplan check, the SLVT share, the early
-sign-off run and the synthesis repeat check. The release run's sign-off passes every check,
-among them slack, clocks, electrical, routing (no marker), drc, lvs, power, ir, crossings,
-gatesim, rtl, equiv, bench, mutants, record and rebuilt. The clock distribution meets its
-targets on the finished layout (`make check-trunk` at SS and FF). The project's own checks pass
-on the release run's finished layout: the scan flush, the four-state runs on the RTL and on the
-finished netlist, `make check-trunk`, the SLVT share and the gated power, and each one's
-failing case fails.
-
-What the last runs changed (`runs/release_1_0.rst`): synthesis is repeatable since e1c130d
-(a sort after `splitnets`), so a clean clone now builds the same databases as the project folder did,
-from the clock tree to `6_final.odb`, and the committed views are rebuilt equal. The flow
-itself is run 18's (`runs/tenth_pass.rst`).
+all passing on the RTL of each release), coverage (100% of lines, 99.6% of branches) and
+mutants (29 of 30 and 17 of 20 caught, on both releases), both modes' constraints, and the flow
+to GDS with 16 scan chains stitched, checked in CI through global placement by the floorplan
+check, the SLVT share, the early sign-off run and the synthesis repeat check. CI also runs the
+function checks of release 1.1 (`make function-1.1`). The project's own checks pass on each
+release's finished layout, and each one's failing case fails.
 
 Still open, or weak:
 
-- The hold margin at FF is 1.0 ps in both modes (runs 18 and 19: 0.3 and 1.9 ps). The ECO
-  repairs hold to 6 ps on the first route's extraction, and its routing of the whole block
-  takes most of that back. The path is inside the block, so the Liberty views do not carry it,
-  but a chip that times the block flat with its own extraction can read it a few picoseconds
-  lower (`doc/integration.rst`).
+- Release 1.1 was signed off in the project folder on run 22's rebuild of 1.0. A run of
+  `make signoff-1.1` in a fresh clone has not been made, so its databases have not been
+  compared with run 23's. The ECO's netlist and placement stage gave a byte-equal database when
+  run a second time in the project folder; its routing was not repeated.
+- The ECO's routing ran with the clock nets' non-default rule off, so the 66 clock nets that
+  carry it (the trunk and its branches) are drawn at the default width in release 1.1, on their
+  1.0 paths. With the rule on, the router re-read the released clock wires as 97 M2 spacing
+  markers and routed 118 nets again (`runs/release_1_1.rst`). Insertion moved by 0.2 ps at most.
+- The stitching of a new register into its chain, which this ECO did not need, was tried once
+  by hand and has not been part of a layout.
+- The hold margin at FF is 1.0 ps in both modes. The path is inside the block, so the Liberty
+  views do not carry it, but a chip that times the block flat with its own extraction can read
+  it a few picoseconds lower (`doc/integration.rst`).
 - Static IR drop on VDD is 2.86% against the 3% limit, which leaves little of the limit for
   the chip's own bumps and package (`doc/integration.rst`, Power).
 - A second ECO round that routes only the nets it changes (`make flow-eco-final`) did not
@@ -92,9 +105,8 @@ Still open, or weak:
 - The requirement exempts only the gate controller and the APB registers from the regional
   gates, while the plan also leaves the reset synchronizers ungated (`doc/design_review.rst`,
   K8), a difference of wording that stays open.
-- The placed database did not repeat exactly between run 20 and the release run: two cells'
-  orientations differ (`runs/release_1_0.rst`). The clock tree stage evened them out, and every
-  later database was equal, but a tie elsewhere might not be evened out. Cause not traced.
+- The placed database of 1.0 did not repeat exactly between run 20 and run 21 (two cells'
+  orientations); the clock tree stage evened them out. Cause not traced.
 - `make check-synth-repeat` writes the flow's yosys command line again instead of sharing it
   with `flow/flow.mk`, so the two must be kept alike by hand.
 
@@ -108,8 +120,9 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME (`.ci/run`) it took 16 minutes at commit fdafe11,
-with the function checks running beside the flow and a sign-off run on the same machine.
+From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commit 686c657,
+with the function checks of both releases running beside the flow and a sign-off run on the
+same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), the flow through global placement with the floorplan and scan check and
@@ -119,6 +132,9 @@ whole sign-off, and then the project's own checks on the finished layout with ea
 failing case (`scripts/checks.mk`). Every flow stage reruns only when the content of its inputs
 changes, and the stage thread counts are pinned in `flow/flow.mk` (8, and 12 for detailed
 routing and the ECO stage), since results differ between thread counts.
+
+`make signoff-1.1` does the same for release 1.1 (section Releases), and `make function-1.1`
+runs the function part of its sign-off on the patched copy.
 
 `make views` builds the hand-off views from the finished layout, each in an OpenROAD session
 of its own (`flow/views.mk`): the GDS, a LEF abstract whose M1 to M7 obstructions leave the
@@ -144,5 +160,6 @@ obstruction in the keep-out, `make check-views-lef-bad`) failed as they must.
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface, schedule, design review, verification and integration notes |
 | `runs/` | the run table and run records |
-| `views/` | the committed hand-off views, made by `make views` |
+| `views/` | the committed hand-off views of release 1.0, made by `make views`, and of release 1.1 in `views/release_1_1`, made by `make eco-views-commit` |
+| `eco/` | release 1.1's patch to `rtl/` and `tb/` and the make rules that build and sign off its ECO |
 | `tests/` | test inputs the project writes (`tests/cases/`) and simulation models |
