@@ -288,7 +288,7 @@ foreach entry $gate_inputs {
 }
 
 # Released gates that no longer drive anything go, with the repair buffers and inverters that
-# only served them. Registers, clock cells and macros never go.
+# only served them. Registers, clock gates and macros never go.
 proc unloaded {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
