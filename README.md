@@ -19,7 +19,7 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 | 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
 | 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
 
-Both releases build from this checkout with an empty build folder. `make signoff` rebuilds 1.0,
+Both releases are built from this checkout. `make signoff` rebuilds 1.0,
 whose RTL and testbench are `rtl/` and `tb/`, runs its sign-off and the project's own checks.
 `make signoff-1.1` builds 1.0's layout first, applies the patch to a copy of `rtl/` and `tb/`
 (`build/eco/core_side_reset/source`), synthesizes the copy with the flow's own synthesis, puts
@@ -28,7 +28,7 @@ routes the touched nets, finishes, builds 1.1's views (`views/release_1_1`) and 
 sign-off and the own checks on the ECO's layout (`eco/core_side_reset.mk`). The ECO's scripts
 and patch run at commit 686c657 and later. In this session release 1.0 was rebuilt from an empty
 build folder (run 22, at the pinned thread counts) and gave views byte-equal to the committed
-ones in `views/`; the picture shows run 23's finished layout by region (S0 red, S1 orange, S2
+ones in `views/`. The picture shows run 23's finished layout by region (S0 red, S1 orange, S2
 purple, I blue, D green, O cyan, control pink), with the SRAMs in grey and the PLL keep-out in
 black (`make picture PICTURE_DB=build/eco/core_side_reset/flow/results/6_final.odb`).
 
@@ -90,6 +90,7 @@ Still open, or weak:
   carry it (the trunk and its branches) are drawn at the default width in release 1.1, on their
   1.0 paths. With the rule on, the router re-read the released clock wires as 97 M2 spacing
   markers and routed 118 nets again (`runs/release_1_1.rst`). Insertion moved by 0.2 ps at most.
+  The cause of those markers on a layout that sign-off finds clean has not been traced.
 - The stitching of a new register into its chain, which this ECO did not need, was tried once
   by hand and has not been part of a layout.
 - The hold margin at FF is 1.0 ps in both modes. The path is inside the block, so the Liberty
