@@ -43,7 +43,6 @@ eco-stages:
 	$(call flow_stage,$(FLOW_RESULTS)/7_eco_repaired.odb,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/../reports/scan_chains.rpt $(FLOW_RESULTS)/eco_edits.tcl $(FLOW_COMMON) flow/eco_cones.tcl,ECO_RELEASE=$(RELEASE_RESULTS) ECO_EDITS=$(FLOW_RESULTS)/eco_edits.tcl ECO_STAGE=7_eco $(FLOW_OPENROAD) flow/eco_cones.tcl)
 	@grep -E '^\[INFO FLW-01[2-4][0-9]\]' $(FLOW_LOGS)/7_eco_repaired.odb.log | cut -c1-240
 	$(call flow_stage,$(FLOW_RESULTS)/7_eco.odb,$(FLOW_RESULTS)/7_eco_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=7_eco ECO_ROUTE_SCOPE=changed FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
-	$(call flow_stage,$(FLOW_RESULTS)/7_eco_rules.txt,$(RELEASE_RESULTS)/6_final.odb $(FLOW_COMMON) flow/eco_rules.tcl,ECO_RULES_FROM=$(RELEASE_RESULTS)/6_final.odb ECO_RULES=$(FLOW_RESULTS)/7_eco_rules.txt $(FLOW_OPENROAD) flow/eco_rules.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/7_eco_ruled.odb,$(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco_rules.txt $(FLOW_COMMON) flow/eco_rules.tcl,ECO_RULES=$(FLOW_RESULTS)/7_eco_rules.txt $(FLOW_OPENROAD) flow/eco_rules.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/7_eco_ruled.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl,FINISH_START=7_eco_ruled $(FLOW_OPENROAD) flow/finish.tcl)
 

@@ -381,8 +381,6 @@ foreach inst $new_insts {
     utl::info FLW 136 [format "placed %s at (%.3f, %.3f)" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Scan: a new register goes into the chain of its clock's reference register, right after the
-# chain register nearest to it on the same leaf clock net.
 # The chain of a register, traced back through SI, and through the buffers that repair put
 # between chain registers, to its scan_in port
 proc chain_of {inst} {
@@ -409,6 +407,8 @@ proc chain_of {inst} {
     }
 }
 
+# Scan: a new register goes into the chain of its clock's reference register, right after the
+# chain register nearest to it on the same leaf clock net.
 set stitched 0
 set added_to_chain [dict create]
 foreach entry $new_registers {
@@ -482,7 +482,13 @@ global_route -end_incremental -congestion_report_file $reports_dir/${stage}_cong
 # rule's double spacing, and it routed 118 nets again to clear them, 68 of them clock nets, which
 # took a scan hold path at FF from +1.0 to -0.4 ps. With the rule off the router keeps every
 # clock net's path, but writes its wires back at the default width. flow/eco_rules.tcl puts the
-# rule back on the nets afterwards.
+# rule back on the nets afterwards, from the list written here.
+set channel [open $results_dir/${stage}_rules.txt w]
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    puts $channel [list [$net getName] [$rule getName]]
+}
+close $channel
 utl::info FLW 148 "[llength $ruled_nets] nets keep their wires without their non-default rule"
 utl::info FLW 141 "[dict size $touched] touched nets to route again: [lsort [dict keys $touched]]"
 set property [odb::dbIntProperty_find $block eco_reroute]
