@@ -37,10 +37,19 @@ eco-synth: eco-source
 eco-layout: eco-synth flow-finish
 	$(ECO_MAKE) eco-stages
 
+# A later ECO runs the same stages on this one's layout: ECO_BASE is the released results
+# folder, ECO_BASE_NETLIST its synthesis, and the edit list takes the earlier edit lists and
+# the synchronizer names (ECO_CONES_INPUTS, ECO_CONES_OPTIONS) and a gate name tag (ECO_TAG_ENV).
+ECO_BASE ?= $(RELEASE_RESULTS)
+ECO_BASE_NETLIST ?= $(RELEASE_RESULTS)/1_synth.v
+ECO_CONES_INPUTS ?=
+ECO_CONES_OPTIONS ?=
+ECO_TAG_ENV ?=
+
 eco-stages:
-	$(call flow_stage,$(FLOW_RESULTS)/eco_edits.tcl,$(RELEASE_RESULTS)/1_synth.v $(FLOW_RESULTS)/1_synth.v flow/eco_cones.py scripts/liberty_models.py,python3 flow/eco_cones.py $(RELEASE_RESULTS)/1_synth.v $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/eco_edits.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/eco_edits.tcl,$(ECO_BASE_NETLIST) $(FLOW_RESULTS)/1_synth.v flow/eco_cones.py scripts/liberty_models.py $(ECO_CONES_INPUTS),python3 flow/eco_cones.py $(ECO_BASE_NETLIST) $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/eco_edits.tcl$(if $(ECO_CONES_OPTIONS), $(ECO_CONES_OPTIONS)))
 	@cat $(FLOW_LOGS)/eco_edits.tcl.log
-	$(call flow_stage,$(FLOW_RESULTS)/7_eco_repaired.odb,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/../reports/scan_chains.rpt $(FLOW_RESULTS)/eco_edits.tcl $(FLOW_COMMON) flow/eco_cones.tcl,ECO_RELEASE=$(RELEASE_RESULTS) ECO_EDITS=$(FLOW_RESULTS)/eco_edits.tcl ECO_STAGE=7_eco $(FLOW_OPENROAD) flow/eco_cones.tcl)
+	$(call flow_stage,$(FLOW_RESULTS)/7_eco_repaired.odb,$(ECO_BASE)/6_final.odb $(ECO_BASE)/../reports/scan_chains.rpt $(FLOW_RESULTS)/eco_edits.tcl $(FLOW_COMMON) flow/eco_cones.tcl,$(if $(ECO_TAG_ENV),$(ECO_TAG_ENV) )ECO_RELEASE=$(ECO_BASE) ECO_EDITS=$(FLOW_RESULTS)/eco_edits.tcl ECO_STAGE=7_eco $(FLOW_OPENROAD) flow/eco_cones.tcl)
 	@grep -E '^\[INFO FLW-01[2-4][0-9]\]' $(FLOW_LOGS)/7_eco_repaired.odb.log | cut -c1-240
 	$(call flow_stage,$(FLOW_RESULTS)/7_eco.odb,$(FLOW_RESULTS)/7_eco_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl,ECO_STAGE=7_eco ECO_ROUTE_SCOPE=changed FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco_route.tcl)
 	$(call flow_stage,$(FLOW_RESULTS)/7_eco_ruled.odb,$(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco_rules.txt $(FLOW_COMMON) flow/eco_rules.tcl,ECO_RULES=$(FLOW_RESULTS)/7_eco_rules.txt $(FLOW_OPENROAD) flow/eco_rules.tcl)

@@ -1,10 +1,18 @@
 #!/usr/bin/env python3
 """Changed cones between two synthesized netlists, written as a Tcl edit list.
 
-Usage: eco_cones.py RELEASED_NETLIST PATCHED_NETLIST EDITS_TCL
+Usage: eco_cones.py RELEASED_NETLIST PATCHED_NETLIST EDITS_TCL [--prior TAG:EDITS_TCL]...
+                    [--synchronizers FILE] [--rewire]
 
 Both netlists come from the flow's own synthesis (flow/synth.tcl), which keeps the units under
-the top as modules. A module whose cells are unchanged is left alone. In a changed module the
+the top as modules. On a layout that an earlier ECO changed, the released netlist is that
+release's synthesis with the earlier edit lists applied (--prior, in order, each with the name
+tag its new gates got), so that every name is the layout's. A submodule's input ports take the
+values of the nets that drive them in its parent, so a change of connection in the parent
+changes the next state of the registers behind the port. New registers whose names fall under
+a synchronizer prefix of the patched synthesis (--synchronizers) stay out of the scan chains.
+With --rewire, a module whose changed registers differ only in which nets feed their cones
+gets pin moves instead of new cones (see rewire_edits). A module whose cells are unchanged is left alone. In a changed module the
 registers pair by name, and a register's next state counts as changed when its value over
 random vectors of the leaves (ports, registers, macros) differs. ABC maps a module anew when
 another one changes, so structure alone would flag cones whose function is the same. For each
@@ -17,6 +25,7 @@ the result.
 
 import glob
 import hashlib
+import itertools
 import os
 import pathlib
 import random
@@ -124,6 +133,37 @@ def split_concatenation(text):
     return parts
 
 
+def tcl_words(text):
+    """The words of one Tcl command or list, with one level of braces taken off."""
+    words = []
+    current = ""
+    depth = 0
+    started = False
+    for character in text.strip():
+        if character == "{":
+            if depth:
+                current += character
+            depth += 1
+            started = True
+        elif character == "}":
+            depth -= 1
+            if depth:
+                current += character
+        elif character.isspace() and depth == 0:
+            if started:
+                words.append(current)
+            current = ""
+            started = False
+        else:
+            current += character
+            started = True
+    if depth:
+        raise SystemExit(f"unbalanced braces: {text.strip()}")
+    if started:
+        words.append(current)
+    return words
+
+
 def read_netlist(path):
     text = open(path).read()
     modules = {}
@@ -156,6 +196,9 @@ class Netlist:
             raise SystemExit(f"{path}: no module {top}")
         self.top = top
         self.paths, self.parents = instance_paths(self.modules, top)
+        self.connect()
+
+    def connect(self):
         self.drivers = {}
         self.loads = {}
         for module in self.modules.values():
@@ -175,6 +218,110 @@ class Netlist:
                             loads.setdefault(self.root(module, bit), []).append((name, pin, position))
             self.drivers[module.name] = drivers
             self.loads[module.name] = loads
+
+    def apply_edits(self, path, tag, output_pins):
+        """An earlier ECO's edit list, applied as flow/eco_cones.tcl applied it to the layout:
+        renames, new gates named with the tag, reconnected pins, and released gates that are
+        left without loads removed."""
+        by_path = {prefix: name for name, prefix in self.paths.items()}
+        module = None
+        swept = []
+        for line in open(path):
+            words = tcl_words(line)
+            if not words or words[0].startswith("#"):
+                continue
+            command = words[0]
+            if command == "eco_module":
+                if words[1] not in by_path:
+                    raise SystemExit(f"{path}: no module at {words[1]}")
+                module = self.modules[by_path[words[1]]]
+                self.connect()
+                continue
+            if module is None:
+                raise SystemExit(f"{path}: {command} before eco_module")
+            if command == "eco_rename":
+                module.cells[words[2]] = module.cells.pop(words[1])
+            elif command == "eco_gate":
+                name = tag + words[1].rstrip("_")
+                module.cells[name] = (words[2], {pin: [(f"{name}_{pin}", None)] for pin in output_pins(words[2])})
+            elif command == "eco_register":
+                name = words[1]
+                module.cells[name] = (words[2], {"QN": [(f"{name}_QN", None)]})
+                clock = self.reference_bit(module, ("pin", words[3], "CLK"), tag)
+                module.cells[name][1]["CLK"] = [clock]
+            elif command in ("eco_gate_input", "eco_register_input"):
+                if command == "eco_gate_input":
+                    cell, pin, reference = tag + words[1].rstrip("_"), words[3], words[4]
+                else:
+                    cell, pin, reference = words[1], words[2], words[3]
+                connections = module.cells[cell][1]
+                if pin in connections:
+                    swept.append((module, connections[pin][0]))
+                connections[pin] = [self.reference_bit(module, tuple(tcl_words(reference)), tag)]
+            else:
+                raise SystemExit(f"{path}: {command} is not an edit")
+        self.connect()
+        self.sweep(swept)
+
+    def reference_bit(self, module, reference, tag):
+        """The bit of a module that carries an edit list reference."""
+        prefix = self.paths[module.name]
+        kind = reference[0]
+        if kind == "new":
+            return (f"{tag}{reference[1].rstrip('_')}_{reference[2]}", None)
+        if kind == "pin":
+            local = reference[1][len(prefix) + 1:] if prefix and reference[1].startswith(prefix + "/") else reference[1]
+            if local in module.cells:
+                return module.cells[local][1][reference[2]][0]
+            target = ("pin", reference[1], reference[2])
+        elif kind == "port":
+            index = None if reference[2] == "None" else int(reference[2])
+            if not prefix:
+                return (reference[1], index)
+            target = ("port", reference[1], index)
+        else:
+            raise SystemExit(f"reference {reference} is not supported")
+        for name, direction in sorted(module.directions.items()):
+            if direction != "input":
+                continue
+            for bit in module.bits(name):
+                if self.resolve(module.name, bit) == target:
+                    return bit
+
+        # The layout joins the net across the hierarchy, so the model takes a port for it
+        if module.name == self.top:
+            raise SystemExit(f"{module.name}: no net carries {reference}")
+        parent, instance = self.parents[module.name]
+        parent_bit = self.reference_bit(self.modules[parent], reference, tag)
+        name = f"eco_port_{len(module.directions)}"
+        module.directions[name] = "input"
+        module.widths[name] = None
+        self.modules[parent].cells[instance][1][name] = [parent_bit]
+        return (name, None)
+
+    def sweep(self, candidates):
+        """Gates left without loads go, and the gates that only fed them."""
+        while candidates:
+            module, bit = candidates.pop()
+            bit = self.root(module, bit)
+            driver = self.drivers[module.name].get(bit)
+            if driver is None:
+                continue
+            cell = driver[0]
+            if cell not in module.cells:
+                continue
+            master, connections = module.cells[cell]
+            if master in self.modules or SEQUENTIAL.match(master) or master.startswith("fakeram"):
+                continue
+            outputs = [self.root(module, bits[0]) for pin, bits in connections.items() if is_output_pin(master, pin)]
+            if any(self.loads[module.name].get(output) or module.directions.get(output[0]) == "output"
+                   for output in outputs):
+                continue
+            del module.cells[cell]
+            for pin, bits in connections.items():
+                if not is_output_pin(master, pin):
+                    candidates.append((module, bits[0]))
+            self.connect()
 
     def root(self, module, bit):
         seen = set()
@@ -226,20 +373,37 @@ def is_output_pin(master, pin):
 class Simulator:
     """Bit-parallel values of a module's nets over random leaf values.
 
-    Leaves are the module's input ports, register and macro outputs by name (registers without
-    the suffix that synthesis gives for the kind of flop), and constants. Two nets with the same
-    value over every vector are taken as the same function of the leaves. The vectors are drawn
-    with several biases, so that wide ANDs and compares to all ones or all zeros are exercised.
+    Leaves are the top's input ports, register and macro outputs by name (registers without
+    the suffix that synthesis gives for the kind of flop), submodule outputs, and constants. A
+    submodule's input port has the value of its net in the parent. Two nets with the same value
+    over every vector are taken as the same function of the leaves. The vectors are drawn with
+    several biases, so that wide ANDs and compares to all ones or all zeros are exercised.
     """
 
-    def __init__(self, netlist, module_name, functions, leaves):
+    def __init__(self, netlist, module_name, functions, leaves, simulators, moves=None):
         self.netlist = netlist
         self.module_name = module_name
         self.module = netlist.modules[module_name]
         self.drivers = netlist.drivers[module_name]
         self.functions = functions
         self.leaves = leaves
+        self.simulators = simulators
+        self.moves = moves or {}
         self.memo = {}
+
+    def pin(self, bit):
+        """The value on a cell's input pin, after moving pins off the nets of certain values."""
+        value = self.of(bit)
+        return self.moves.get(value, value)
+
+    def port_value(self, bit):
+        """An input port of a submodule: the value of the parent's net on it."""
+        parent, instance = self.netlist.parents[self.module_name]
+        position = self.module.bits(bit[0]).index(bit)
+        connection = self.netlist.modules[parent].cells[instance][1].get(bit[0])
+        if connection is None:
+            return self.leaves.value(("open", self.module_name) + tuple(bit))
+        return self.simulators.of(self.netlist, parent).of(connection[position])
 
     def leaf_key(self, bit):
         driver = self.drivers.get(bit)
@@ -257,6 +421,9 @@ class Simulator:
             return self.memo[bit]
         if bit[0] == "const":
             value = MASK if bit[1] == "1" else 0
+        elif (bit not in self.drivers and self.module_name != self.netlist.top
+              and self.module.directions.get(bit[0]) == "input"):
+            value = self.port_value(bit)
         else:
             key = self.leaf_key(bit)
             if key is not None:
@@ -264,11 +431,26 @@ class Simulator:
             else:
                 cell, pin, position = self.drivers[bit]
                 master, connections = self.module.cells[cell]
-                inputs = {name: self.of(bits[0]) for name, bits in connections.items()
+                inputs = {name: self.pin(bits[0]) for name, bits in connections.items()
                           if not is_output_pin(master, name)}
                 value = self.functions.evaluate(master, pin, inputs)
         self.memo[bit] = value
         return value
+
+
+class Simulators:
+    """One simulator per netlist and module, over one set of leaves."""
+
+    def __init__(self, functions, leaves):
+        self.functions = functions
+        self.leaves = leaves
+        self.made = {}
+
+    def of(self, netlist, module_name):
+        key = (id(netlist), module_name)
+        if key not in self.made:
+            self.made[key] = Simulator(netlist, module_name, self.functions, self.leaves, self)
+        return self.made[key]
 
 
 WIDTH = 16384
@@ -315,6 +497,9 @@ class Functions:
                     expression = expression.replace("1'b0", "0").replace("1'b1", "(-1)")
                     self.expressions[(name, pin_name)] = compile(expression, f"{name}/{pin_name}", "eval")
 
+    def output_pins(self, master):
+        return sorted(pin for cell, pin in self.expressions if cell == master)
+
     def evaluate(self, master, pin, inputs):
         code = self.expressions.get((master, pin))
         if code is None:
@@ -322,11 +507,10 @@ class Functions:
         return eval(code, {}, inputs) & MASK
 
 
-def compare_module(released, patched, module_name, functions):
+def compare_module(released, patched, module_name, simulators, synchronizers, rewire=False):
     """Edits for one module: the registers whose next state changed get the patched cones."""
-    leaves = Leaves()
-    old = Simulator(released, module_name, functions, leaves)
-    new = Simulator(patched, module_name, functions, leaves)
+    old = simulators.of(released, module_name)
+    new = simulators.of(patched, module_name)
     old_module = released.modules[module_name]
     new_module = patched.modules[module_name]
 
@@ -359,6 +543,27 @@ def compare_module(released, patched, module_name, functions):
             if name not in old_module.directions or old.of(bit) != new.of(bit):
                 raise SystemExit(f"{module_name}: output {name} changes (not supported)")
 
+    # Registers whose next state changed
+    changed = []
+    for key, cell in sorted(new_registers.items()):
+        if key not in old_registers:
+            continue
+        master, connections = new_module.cells[cell]
+        old_master, old_connections = old_module.cells[old_registers[key]]
+        data_pins = sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK")
+        if any(old.of(old_connections[pin][0]) != new.of(connections[pin][0]) for pin in data_pins):
+            changed.append(key)
+
+    if rewire and changed:
+        edits = rewire_edits(released, patched, module_name, simulators, old_registers, new_registers,
+                             renamed, changed)
+        if edits is not None:
+            edits = [("rename", old_cell, cell) for old_cell, cell in sorted(renamed.items())] + edits
+            edits += new_register_edits(released, patched, module_name, old_registers, new_registers,
+                                        synchronizers, old_nets, new)
+            return released.paths[module_name], edits, len(changed) + len(
+                [edit for edit in edits if edit[0] == "register"])
+
     added = {}
 
     def reference(bit):
@@ -366,6 +571,9 @@ def compare_module(released, patched, module_name, functions):
         leaf, or a new gate, whose inputs are found the same way."""
         bit = patched.root(new_module, bit)
         value = new.of(bit)
+        if value in (0, MASK):
+            # the layout's tie cells are not synthesis's, so the stage picks the nearest one
+            return ("const", "1" if value == MASK else "0")
         if value in old_nets:
             return old_nets[value]
         if bit[0] == "const":
@@ -387,8 +595,10 @@ def compare_module(released, patched, module_name, functions):
         master, connections = new_module.cells[cell]
         data_pins = sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK")
         if key not in old_registers:
-            clock = reference_clock(patched, released, module_name, connections["CLK"])
-            edits.append(("register", cell, master, clock))
+            clock = reference_clock(patched, released, module_name, connections["CLK"], cell)
+            name = patched.database_name(module_name, cell)
+            chain = "none" if any(name.startswith(prefix) for prefix in synchronizers) else None
+            edits.append(("register", cell, master, clock, chain))
             for pin in data_pins:
                 edits.append(("register_input", cell, pin, reference(connections[pin][0])))
             changed_registers += 1
@@ -412,21 +622,137 @@ def compare_module(released, patched, module_name, functions):
     return prefix, edits, changed_registers
 
 
+def cone_support(simulator, module, bits):
+    """The leaves and input port bits that a set of nets depends on, by value."""
+    support = {}
+    pending = list(bits)
+    seen = set()
+    while pending:
+        bit = simulator.netlist.root(module, pending.pop())
+        if bit in seen or bit[0] == "const":
+            continue
+        seen.add(bit)
+        driver = simulator.drivers.get(bit)
+        if driver is None or simulator.leaf_key(bit) is not None:
+            support.setdefault(simulator.of(bit), bit)
+            continue
+        master, connections = module.cells[driver[0]]
+        pending.extend(bits[0] for name, bits in connections.items() if not is_output_pin(master, name))
+    return support
+
+
+def rewire_edits(released, patched, module_name, simulators, old_registers, new_registers, renamed, changed):
+    """Pin moves instead of new cones, where they suffice: every released cell pin on a net whose
+    value left the changed registers' support goes to a net of a value that joined it. The
+    moves stand only if, with them, every register, every submodule input and every output of
+    the module has its patched value."""
+    old = simulators.of(released, module_name)
+    new = simulators.of(patched, module_name)
+    old_module = released.modules[module_name]
+    new_module = patched.modules[module_name]
+
+    def data_bits(module, cell):
+        master, connections = module.cells[cell]
+        return [connections[pin][0] for pin in sorted(connections)
+                if not is_output_pin(master, pin) and pin != "CLK"]
+
+    old_support = cone_support(old, old_module, [bit for key in changed for bit in data_bits(old_module, old_registers[key])])
+    new_support = cone_support(new, new_module, [bit for key in changed for bit in data_bits(new_module, new_registers[key])])
+    gone = sorted(value for value in old_support if value not in new_support)
+    joined = sorted(value for value in new_support if value not in old_support)
+    if not gone or len(gone) != len(joined) or len(gone) > 4:
+        return None
+
+    for order in itertools.permutations(joined):
+        moves = dict(zip(gone, order))
+        moved = Simulator(released, module_name, simulators.functions, simulators.leaves, simulators, moves)
+        if not moved_matches(moved, new, old_module, new_module, old_registers, new_registers, released, old):
+            continue
+        edits = []
+        for cell, (master, connections) in sorted(old_module.cells.items()):
+            if master in released.modules:
+                continue
+            for pin, bits in sorted(connections.items()):
+                if is_output_pin(master, pin) or pin == "CLK":
+                    continue
+                value = old.of(bits[0])
+                if value in moves:
+                    target = patched.resolve(module_name, new_support[moves[value]])
+                    edits.append(("input", renamed.get(cell, cell), pin, target))
+        print(f"module {module_name}: {len(edits)} pins move to {len(moves)} other nets, no new cone")
+        return edits
+    return None
+
+
+def moved_matches(moved, new, old_module, new_module, old_registers, new_registers, released, released_values):
+    for key, old_cell in old_registers.items():
+        old_master, old_connections = old_module.cells[old_cell]
+        master, connections = new_module.cells[new_registers[key]]
+        for pin, bits in old_connections.items():
+            if is_output_pin(old_master, pin) or pin == "CLK":
+                continue
+            if pin not in connections or moved.pin(bits[0]) != new.of(connections[pin][0]):
+                return False
+    for cell, (master, connections) in old_module.cells.items():
+        if master not in released.modules:
+            continue
+        child = released.modules[master]
+        for pin, bits in connections.items():
+            if child.directions.get(pin) != "input":
+                continue
+            for position, bit in enumerate(bits):
+                # The moves must leave every submodule input as it was. A submodule whose
+                # connection changes in the patched netlist is compared on its own.
+                if moved.of(bit) != released_values.of(bit):
+                    return False
+    for name, direction in old_module.directions.items():
+        if direction == "output":
+            for bit in old_module.bits(name):
+                if moved.of(bit) != new.of(bit):
+                    return False
+    return True
+
+
+def new_register_edits(released, patched, module_name, old_registers, new_registers, synchronizers, old_nets, new):
+    """New registers whose inputs are released nets, as the rewire leaves no new cone for them."""
+    edits = []
+    new_module = patched.modules[module_name]
+    for key, cell in sorted(new_registers.items()):
+        if key in old_registers:
+            continue
+        master, connections = new_module.cells[cell]
+        clock = reference_clock(patched, released, module_name, connections["CLK"], cell)
+        name = patched.database_name(module_name, cell)
+        chain = "none" if any(name.startswith(prefix) for prefix in synchronizers) else None
+        edits.append(("register", cell, master, clock, chain))
+        for pin in sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK"):
+            value = new.of(connections[pin][0])
+            if value not in old_nets:
+                raise SystemExit(f"{module_name}: new register {cell} takes {pin} from a new cone (not supported with --rewire)")
+            edits.append(("register_input", cell, pin, old_nets[value]))
+    return edits
+
+
 def register_name(cell):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", cell)
 
 
-def reference_clock(netlist, released, module_name, bits):
-    """A released register of the same module and clock net, whose clock pin the new one joins."""
+def reference_clock(netlist, released, module_name, bits, cell_name):
+    """A released flop of the same module and clock net, whose clock pin the new one joins. The
+    one whose name shares the longest start with the new register's is taken, so that a flop
+    added to a wrapper joins the wrapper's own flops."""
     module = netlist.modules[module_name]
     released_cells = released.modules[module_name].cells
     clock = netlist.root(module, bits[0])
+    candidates = []
     for cell, (master, connections) in sorted(module.cells.items()):
-        if cell not in released_cells:
+        if cell not in released_cells or cell == cell_name or master.startswith("ICG"):
             continue
         if SEQUENTIAL.match(master) and "CLK" in connections and netlist.root(module, connections["CLK"][0]) == clock:
-            return netlist.database_name(module_name, cell)
-    raise SystemExit(f"{module_name}: no register shares the clock {clock}")
+            candidates.append((-len(os.path.commonprefix([cell, cell_name])), cell))
+    if not candidates:
+        raise SystemExit(f"{module_name}: no register shares the clock {clock}")
+    return netlist.database_name(module_name, min(candidates)[1])
 
 
 def logic_of(netlist, module_name):
@@ -445,25 +771,63 @@ def tcl_reference(value):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    positional = []
+    priors = []
+    synchronizers = []
+    rewire = False
+    while arguments:
+        word = arguments.pop(0)
+        if word == "--prior" and arguments:
+            tag, _, path = arguments.pop(0).partition(":")
+            priors.append((tag, path))
+        elif word == "--rewire":
+            rewire = True
+        elif word == "--synchronizers" and arguments:
+            synchronizers = [line.strip() for line in open(arguments.pop(0)) if line.strip()]
+        elif word.startswith("--"):
+            raise SystemExit(__doc__)
+        else:
+            positional.append(word)
+    if len(positional) != 3:
         raise SystemExit(__doc__)
-    released_path, patched_path, output = sys.argv[1:]
+    released_path, patched_path, output = positional
     top = "elmira_dsm"
-    released = Netlist(released_path, top)
-    patched = Netlist(patched_path, top)
-
-    # A module whose cells and assigns are equal is left alone, even where only the
-    # connections of its submodules changed: those are followed through the submodule's ports.
-    changed = sorted(name for name in patched.modules
-                     if name not in released.modules
-                     or logic_of(released, name) != logic_of(patched, name))
-    missing = sorted(set(released.modules) - set(patched.modules))
-    if missing:
-        raise SystemExit(f"modules gone in the patched netlist: {missing}")
     library = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
     functions = Functions(sorted(glob.glob(os.path.join(library, "asap7sc7p5t_*_LVT_SS_nldm_2*.lib*")) +
                                  glob.glob(os.path.join(library, "asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*"))))
-    lines = [f"# Generated by flow/eco_cones.py from {released_path} and {patched_path}; do not edit."]
+    released = Netlist(released_path, top)
+    for tag, path in priors:
+        released.apply_edits(path, tag, functions.output_pins)
+        print(f"released netlist with the edits of {path} (new gates named {tag}_*)")
+    patched = Netlist(patched_path, top)
+    simulators = Simulators(functions, Leaves())
+
+    # A module whose cells, assigns and input values are equal is left alone. Its inputs are
+    # valued through the parent, so a change of connection there counts.
+    missing = sorted(set(released.modules) - set(patched.modules))
+    if missing:
+        raise SystemExit(f"modules gone in the patched netlist: {missing}")
+    changed = []
+    for name in sorted(patched.modules):
+        if name not in released.modules or logic_of(released, name) != logic_of(patched, name):
+            changed.append(name)
+            continue
+        if name == top:
+            continue
+        module = patched.modules[name]
+        for port, direction in sorted(module.directions.items()):
+            if direction == "input" and port in released.modules[name].directions and any(
+                    simulators.of(released, name).of(bit) != simulators.of(patched, name).of(bit)
+                    for bit in module.bits(port)):
+                print(f"module {name}: input {port} is driven by another function")
+                changed.append(name)
+                break
+
+    # The top comes first, so that the registers it adds exist when a submodule's pins join them
+    changed.sort(key=lambda name: (name != top, name))
+    sources = " and ".join([released_path] + [path for tag, path in priors] + [patched_path])
+    lines = [f"# Generated by flow/eco_cones.py from {sources}; do not edit."]
     total_gates = 0
     total_registers = 0
     for name in changed:
@@ -471,20 +835,20 @@ def main():
             raise SystemExit(f"new module {name} (not supported)")
         if released.paths.get(name) != patched.paths.get(name):
             raise SystemExit(f"module {name} moved in the hierarchy")
-        prefix, edits, changed_registers = compare_module(released, patched, name, functions)
+        prefix, edits, changed_registers = compare_module(released, patched, name, simulators, synchronizers, rewire)
         if not changed_registers:
             print(f"module {name} ({prefix or 'top'}): netlist differs, no register's next state changed; left as released")
             continue
         gates = [edit for edit in edits if edit[0] == "gate"]
         registers = [edit for edit in edits if edit[0] == "register"]
-        reconnected = [edit for edit in edits if edit[0] == "register_input"]
+        reconnected = [edit for edit in edits if edit[0] in ("register_input", "input")]
         total_gates += len(gates)
         total_registers += len(registers)
         print(f"module {name} ({prefix or 'top'}): {changed_registers} registers with a new next state, "
-              f"{len(gates)} new gates, {len(registers)} new registers, {len(reconnected)} register inputs "
-              f"from new cones")
+              f"{len(gates)} new gates, {len(registers)} new registers, {len(reconnected)} pins joined "
+              f"to other nets")
         lines.append(f"eco_module {tcl_word(prefix)}")
-        order = ["rename", "register", "gate", "gate_input", "register_input"]
+        order = ["rename", "register", "gate", "gate_input", "register_input", "input"]
         for edit in sorted(edits, key=lambda edit: order.index(edit[0])):
             kind = edit[0]
             if kind == "gate":
@@ -492,11 +856,14 @@ def main():
             elif kind == "gate_input":
                 lines.append(f"eco_gate_input {tcl_word(edit[1])} {edit[2]} {edit[3]} {tcl_reference(edit[4])}")
             elif kind == "register":
-                lines.append(f"eco_register {tcl_word(edit[1])} {edit[2]} {tcl_word(edit[3])}")
+                chain = f" {edit[4]}" if edit[4] else ""
+                lines.append(f"eco_register {tcl_word(edit[1])} {edit[2]} {tcl_word(edit[3])}{chain}")
             elif kind == "rename":
                 lines.append(f"eco_rename {tcl_word(edit[1])} {tcl_word(edit[2])}")
             elif kind == "register_input":
                 lines.append(f"eco_register_input {tcl_word(edit[1])} {edit[2]} {tcl_reference(edit[3])}")
+            elif kind == "input":
+                lines.append(f"eco_input {tcl_word(edit[1])} {edit[2]} {tcl_reference(edit[3])}")
     print(f"changed modules: {len(changed)}; {total_gates} new gates and {total_registers} new registers in all")
     with open(output, "w") as channel:
         channel.write("\n".join(lines) + "\n")

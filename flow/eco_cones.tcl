@@ -62,10 +62,11 @@ proc flat_name {cell} {
     return [expr {$::prefix eq "" ? $cell : "$::prefix/$cell"}]
 }
 
-# A new gate takes its netlist name with an eco_ prefix, since the released cells hold the
-# same numbers for other gates.
+# A new gate takes its netlist name with the ECO's tag as prefix (ECO_TAG, eco unless set),
+# since the released cells, and the gates of an earlier ECO, hold the same numbers.
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
 proc new_name {cell} {
-    return [flat_name eco[string trimright $cell _]]
+    return [flat_name $::eco_tag[string trimright $cell _]]
 }
 
 proc output_pins {master} {
@@ -90,7 +91,7 @@ proc eco_gate {cell master_name} {
     foreach pin [output_pins $master] {
         set net [odb::dbNet_create $block ${name}_$pin]
         [iterm_of $inst $pin] connect $net
-        dict set new_nets [list $cell $pin] $net
+        dict set new_nets [list [flat_name $cell] $pin] $net
         touch $net
     }
     lappend new_insts $inst
@@ -104,7 +105,7 @@ proc reference_net {reference} {
     set kind [lindex $reference 0]
     switch -- $kind {
         new {
-            set key [lrange $reference 1 2]
+            set key [list [flat_name [lindex $reference 1]] [lindex $reference 2]]
             if {![dict exists $new_nets $key]} {
                 utl::error FLW 125 "no new gate [lindex $reference 1] for $reference"
             }
@@ -129,7 +130,7 @@ proc reference_net {reference} {
             # Input ports feed the block through a buffer, whose output the new logic takes.
             set net [$bterm getNet]
             set loads [$net getITerms]
-            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 set net [[iterm_of [[lindex $loads 0] getInst] Y] getNet]
             }
             return $net
@@ -144,18 +145,25 @@ proc reference_net {reference} {
 # of its driver's buffer tree.
 set gate_inputs {}
 proc eco_gate_input {cell master pin reference} {
-    lappend ::gate_inputs [list $cell $pin $reference]
+    lappend ::gate_inputs [list $::prefix $cell $pin $reference]
 }
 
 # A new register is the scan flop of its synthesized cell, clocked from the leaf net of a
-# released register of the same clock, and stitched into that register's chain below.
+# released register of the same clock, and stitched into that register's chain below. A
+# synchronizer flop (chain none) keeps its cell and stays out of the chains.
 set new_registers {}
-proc eco_register {cell master_name clock_reference} {
+proc eco_register {cell master_name clock_reference {chain scan}} {
     global db block new_insts new_nets new_registers
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
+    if {$chain eq "none"} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            utl::error FLW 123 "no cell $master_name"
+        }
+    } elseif {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
         utl::error FLW 129 "register $cell is a $master_name, which has no scan twin here"
+    } else {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     }
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [flat_name $cell]
     set inst [odb::dbInst_create $block $master $name]
     set reference [find_inst $clock_reference]
@@ -164,13 +172,37 @@ proc eco_register {cell master_name clock_reference} {
     touch $clock
     set net [odb::dbNet_create $block ${name}_QN]
     [iterm_of $inst QN] connect $net
-    dict set new_nets [list $cell QN] $net
+    dict set new_nets [list [flat_name $cell] QN] $net
     touch $net
     lappend new_insts $inst
-    lappend new_registers [list $inst $reference]
+    if {$chain ne "none"} {
+        lappend new_registers [list $inst $reference]
+    }
     $inst setLocation {*}[$reference getLocation]
     $inst setPlacementStatus PLACED
     utl::info FLW 130 "new register $name ([$master getName]) on clock net [$clock getName]"
+}
+
+# A constant comes from the nearest tie cell of its value
+proc tie_net {value inst} {
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach other [$block getInsts] {
+        set master [[$other getMaster] getName]
+        if {![string match [expr {$value ? "TIEHI*" : "TIELO*"}] $master]} continue
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 152 "no tie cell for a constant $value at [$inst getName]"
+    }
+    return [[iterm_of $best [expr {$value ? "H" : "L"}]] getNet]
 }
 
 proc eco_register_input {cell pin reference} {
@@ -178,7 +210,11 @@ proc eco_register_input {cell pin reference} {
     set inst [find_inst [flat_name $cell]]
     set iterm [iterm_of $inst $pin]
     set old [$iterm getNet]
-    set net [reference_net $reference]
+    if {[lindex $reference 0] eq "const"} {
+        set net [tie_net [lindex $reference 1] $inst]
+    } else {
+        set net [reference_net $reference]
+    }
     $iterm disconnect
     $iterm connect $net
     touch $net
@@ -190,6 +226,11 @@ proc eco_register_input {cell pin reference} {
         }
     }
     utl::info FLW 131 "[$inst getName]/$pin from [$net getName], was [expr {$old eq "NULL" ? "open" : [$old getName]}]"
+}
+
+# A released cell's input moved to another net
+proc eco_input {cell pin reference} {
+    eco_register_input $cell $pin $reference
 }
 
 proc eco_rename {old_name new_name} {
@@ -227,11 +268,27 @@ proc output_loads {inst} {
     }
     return $loads
 }
+# A new gate that feeds another new gate finds that load through the edit list, since gate
+# inputs are joined only after placement.
+set new_gate_loads [dict create]
+foreach entry $gate_inputs {
+    lassign $entry prefix cell pin reference
+    if {[lindex $reference 0] eq "new"} {
+        dict lappend new_gate_loads [new_name [lindex $reference 1]] [find_inst [new_name $cell]]
+    }
+}
 set unplaced $new_gates
 while {[llength $unplaced]} {
     set still {}
     foreach inst $unplaced {
         set loads [output_loads $inst]
+        if {[dict exists $new_gate_loads [$inst getName]]} {
+            foreach load [dict get $new_gate_loads [$inst getName]] {
+                if {[$load getPlacementStatus] ne "NONE"} {
+                    lappend loads $load
+                }
+            }
+        }
         if {![llength $loads]} {
             lappend still $inst
             continue
@@ -270,7 +327,7 @@ proc driver_distance {net x y} {
     return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 foreach entry $gate_inputs {
-    lassign $entry cell pin reference
+    lassign $entry prefix cell pin reference
     set inst [find_inst [new_name $cell]]
     lassign [$inst getLocation] x y
     set root [reference_net $reference]
@@ -344,37 +401,59 @@ utl::info FLW 134 "$removed released cells removed"
 # Fill and decaps make room within a few microns of each new cell and come back around it
 # afterwards; all other fill stays as released.
 set fill_masters [lmap name $fill_cells {$db findMaster $name}]
-set room_x [ord::microns_to_dbu 1.0]
-set room_y [ord::microns_to_dbu 0.3]
-set freed 0
-foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    set x1 [expr {$x + [[$inst getMaster] getWidth]}]
-    set y1 [expr {$y + [[$inst getMaster] getHeight]}]
-    foreach other [$block getInsts] {
-        if {[lsearch -exact $fill_masters [$other getMaster]] < 0} continue
-        set box [$other getBBox]
-        if {[$box xMax] <= $x - $room_x || [$box xMin] >= $x1 + $room_x
-            || [$box yMax] <= $y - $room_y || [$box yMin] >= $y1 + $room_y} continue
-        utl::info FLW 144 "fill [$other getName] ([[$other getMaster] getName]) taken out beside [$inst getName]"
-        odb::dbInst_destroy $other
-        incr freed
+proc free_room {microns_x microns_y} {
+    global block new_insts fill_masters
+    set room_x [ord::microns_to_dbu $microns_x]
+    set room_y [ord::microns_to_dbu $microns_y]
+    set freed 0
+    foreach inst $new_insts {
+        lassign [$inst getLocation] x y
+        set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+        set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+        foreach other [$block getInsts] {
+            if {[lsearch -exact $fill_masters [$other getMaster]] < 0} continue
+            set box [$other getBBox]
+            if {[$box xMax] <= $x - $room_x || [$box xMin] >= $x1 + $room_x
+                || [$box yMax] <= $y - $room_y || [$box yMin] >= $y1 + $room_y} continue
+            utl::info FLW 144 "fill [$other getName] ([[$other getMaster] getName]) taken out beside [$inst getName]"
+            odb::dbInst_destroy $other
+            incr freed
+        }
     }
+    return $freed
 }
-utl::info FLW 145 "$freed fill and decap cells taken out"
+proc lock_released {} {
+    global block new_insts
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+utl::info FLW 145 "[free_room 1.0 0.3] fill and decap cells taken out"
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Where several new cells start on one load, their room can be too small to legalize them.
+# They get a wider room on the next try.
+set locked [lock_released]
+foreach {room_x room_y} {3.0 0.6 6.0 1.2 {} {}} {
+    if {![catch {detailed_placement} message]} break
+    if {$room_x eq ""} {
+        utl::error FLW 150 "detailed placement of the new cells failed: $message"
     }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set freed [free_room $room_x $room_y]
+    utl::warn FLW 149 "detailed placement failed, $freed more fill and decap cells taken out within $room_x um and $room_y um of the new cells"
+    set locked [lock_released]
 }
-detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-filler_placement -prefix ECO_FILLER_ $fill_cells
+filler_placement -prefix [string toupper $eco_tag]_FILLER_ $fill_cells
 check_placement -verbose
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
