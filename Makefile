@@ -7,12 +7,14 @@ include flow/flow.mk
 include flow/views.mk
 -include scripts/checks.mk
 include eco/core_side_reset.mk
+include eco/reset_entry.mk
 
-.PHONY: test reference reference-vectors function function-1.1 early signoff views clean picture
+.PHONY: test reference reference-vectors function function-1.1 early signoff signoff-1.0 views clean picture
 
-# CI: model, function checks, the flow through global placement and the early sign-off run
-test: reference function function-1.1 flow-ci check-four-state check-four-state-bad-reset check-slvt-share \
-    check-slvt-share-bad check-synth-repeat check-synth-repeat-bad
+# CI: model, function checks of release 1.0 and of the latest release, the flow through global
+# placement and the early sign-off run
+test: reference function function-1.2 check-reset-skew check-reset-skew-bad flow-ci check-four-state \
+    check-four-state-bad-reset check-slvt-share check-slvt-share-bad check-synth-repeat check-synth-repeat-bad
 
 # reference model, schedule tables and their planted faults
 reference:
@@ -48,7 +50,10 @@ $(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.odb scripts/write_netlist.tcl
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-finish
+# make signoff builds and signs off the latest release, with every ECO before it
+signoff: signoff-1.2
+
+signoff-1.0: flow-finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/elmira_dsm || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) $(FINAL_DB) || status=1; \

@@ -70,21 +70,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
 
-# crossings
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_rst_sync_core.u_first_stage", "u_rst_sync_core.u_second_stage", "u_rst_sync_dfe.u_first_stage", "u_rst_sync_dfe.u_second_stage"]
-reason = "rst_n is asserted asynchronously and released through one two-stage synchronizer per clock"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["presetn"]
-to = ["u_rst_sync_apb.u_first_stage", "u_rst_sync_apb.u_second_stage"]
-reason = "presetn is asserted asynchronously and released through the pclk synchronizer"
-
+# crossings (the reset pins' own entries are in each release's configuration)
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

@@ -30,3 +30,18 @@ built = "build/flow/views/elmira_dsm_FF.lib"
 [[rebuilt]]
 committed = "views/elmira_dsm_pins.txt"
 built = "build/flow/views/elmira_dsm_pins.txt"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync_core.u_first_stage", "u_rst_sync_core.u_second_stage", "u_rst_sync_dfe.u_first_stage", "u_rst_sync_dfe.u_second_stage"]
+reason = "rst_n is asserted asynchronously and released through one two-stage synchronizer per clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst_sync_apb.u_first_stage", "u_rst_sync_apb.u_second_stage"]
+reason = "presetn is asserted asynchronously and released through the pclk synchronizer"
