@@ -347,3 +347,18 @@ functional ECO on the released layout (``eco/``), which makes the next release.
      - Bench run ``test=reset_core`` of release 1.1, with the two ``rst_n`` sweeps. Result: on
        the 1.0 RTL the run fails with 5 fall-sweep and 20 release-sweep reads of
        ``32'h0000_3F00``; on the 1.1 RTL it passes.
+   * - E2
+     - The reset synchronizers' outputs fell asynchronously with the pin, and every register
+       takes them as a synchronous reset, so two registers could take the fall on different
+       edges. When the fall of ``rst_n`` reached the gate controller before the edge on which
+       a STATUS read's request arrived and the core side's ``rst_n`` copy only after it, the
+       controller took its reset on that edge and the core side performed the read on the
+       next, returning ``32'h0000_3F00`` without ``apb_pslverr``. The constraints bound each
+       path from the pin on its own, so the difference in arrival has no bound.
+     - Release 1.2: the second flop of each synchronizer has no asynchronous set, so each
+       synchronized reset falls on a clock edge as it rises on one, and every register of a
+       domain enters reset on the same edge. The release is as in release 1.1, and every
+       register enters reset one edge later.
+     - ``check-reset-skew``, which delays the core side's clear by 0, 20 and 50 ps in the
+       testbench. Result: on the 1.1 RTL it fails with 7 reads of ``32'h0000_3F00`` (2 at
+       20 ps, 5 at 50 ps); on the 1.2 RTL it passes.

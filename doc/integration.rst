@@ -398,8 +398,8 @@ falls at edge 1248.
 Resets
 ------
 
-Both resets are asserted asynchronously and released inside the block through two-flop
-synchronizers, so the chip needs no synchronous release.
+Both resets are taken inside the block through two-flop synchronizers, which assert and release
+on clock edges, so the chip needs no synchronous assertion or release.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ synchronizers, so the chip needs no synchronous release.
      - 2 ``pclk`` cycles
    * - Resets
      - The ``clk_core`` and ``clk_dfe`` logic. A burst in progress is lost, the lanes are idle
-       and ``dac_valid`` low from the second edge after the fall, DFE words are ignored, and
+       and ``dac_valid`` low from the third edge after the fall, DFE words are ignored, and
        an APB access whose setup phase is sampled while ``rst_n`` is low ends with
        ``apb_pslverr``. The counters and the map keep their values
      - The APB logic on both sides of the handshake, counters and map included. Transmit
@@ -572,13 +572,41 @@ For the integrator nothing at the ports changes but that behaviour:
 * The views of release 1.1 are in ``views/release_1_1``. The LEF abstract and the pin order are
   equal to release 1.0's. The Liberty views and the trunk reports were rebuilt.
 
+Release 1.2
+-----------
+
+Release 1.2 changes how the three reset synchronizers assert. Their second flop no longer has
+an asynchronous set, so each synchronized reset falls on a clock edge, the first after the pin
+falls, as it rises on one. Every register of a domain therefore enters reset on the same edge,
+the second after the pin falls, whatever the wire delays from the pin. In release 1.1 the gate
+controller and the APB registers' ``clk_core`` side could take the fall of ``rst_n`` on
+different edges, and a STATUS read could then return ``32'h0000_3F00`` without
+``apb_pslverr``. Release is as in release 1.1. The interface specification (Resets and
+Transfers) gives the rules.
+
+For the integrator:
+
+* Every register enters reset one edge later than in release 1.1. ``dac_lane`` and
+  ``dac_valid`` reach the idle code and low from the third ``clk_core`` edge after ``rst_n``
+  falls, and ``apb_pready`` and ``apb_pslverr`` are low from the second ``pclk`` edge after
+  ``presetn`` falls. The minimum widths of both resets are unchanged.
+* The constraints are unchanged. The reset pins now reach only the first flop of each
+  synchronizer, and the synchronized resets are timed in one cycle as before.
+* The layout is release 1.1's with the set input of the three second flops moved from the
+  reset pins' nets to a tie cell. No cell was added, removed or moved, and five nets were
+  routed again (the two reset pins' nets and the three tie nets). Timing, clock arrival and
+  IR drop are as in release 1.1 to within 0.1 ps and 0.01% (run 24).
+* The views of release 1.2 are in ``views/release_1_2``. The LEF abstract and the pin order are
+  equal to release 1.1's. The Liberty views and the trunk reports were rebuilt.
+
 Open items
 ----------
 
-Sign-off has nothing open on release 1.1. An integrator should still know these limits:
+Sign-off has nothing open on release 1.2's layout (run 24). An integrator should still know
+these limits:
 
 * Hold at FF is met by only +1.0 ps in both modes, on a path inside the block
-  (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, runs 20 and 23). The Liberty views
+  (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, runs 20, 23 and 24). The Liberty views
   carry no internal path, but a chip that times the block flat, with its own extraction, can
   read that path a few picoseconds lower.
 * The SRAMs have only a typical timing view, which the constraints derate by 10% instead of 5%,

@@ -327,13 +327,16 @@ until edge ``e0 + L`` of that burst.
 Resets
 ------
 
-``rst_n`` resets the ``clk_core`` and ``clk_dfe`` logic, and ``presetn`` the APB logic. ``rst_n``
-is asserted asynchronously and released through a two-flop synchronizer on ``clk_core`` and
-another on ``clk_dfe``. ``presetn`` is asserted asynchronously on the ``pclk`` side and released
-there through a two-flop synchronizer. The ``clk_core`` side of the APB logic takes that
-synchronized copy through a second two-flop synchronizer on ``clk_core``, so it enters and
-leaves reset after the ``pclk`` side. The regional clocks are held running while ``rst_n`` or
-any of its synchronized copies is asserted, so that the synchronous resets reach every region.
+``rst_n`` resets the ``clk_core`` and ``clk_dfe`` logic, and ``presetn`` the APB logic. Each
+reset is taken through two-flop synchronizers, ``rst_n`` on ``clk_core`` and on ``clk_dfe`` and
+``presetn`` on ``pclk``. The pin presets the first flop at once, and the second flop samples it,
+so each synchronized copy falls on the first edge of its clock after the pin falls and rises on
+the second edge with the pin high. Every register takes its domain's copy as a synchronous
+reset, so all registers of a domain enter reset on the same edge, the second after the pin
+falls, whatever the wire delays from the pin. The ``clk_core`` side of the APB logic takes the
+``pclk`` copy of ``presetn`` through a second two-flop synchronizer on ``clk_core``, so it enters
+and leaves reset after the ``pclk`` side. The gate controller holds every regional clock gate
+open while it is in reset, so that the synchronous resets reach every region.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +346,7 @@ any of its synchronized copies is asserted, so that the synchronous resets reach
      - While ``rst_n`` is low
      - After ``rst_n`` rises
    * - ``dac_lane``, ``dac_valid``
-     - Idle code and low from the second edge after ``rst_n`` falls
+     - Idle code and low from the third edge after ``rst_n`` falls
      - Idle until a burst, controller in OFF
    * - ``dfe_data``, ``dfe_valid``
      - Ignored
@@ -369,7 +372,7 @@ If ``tx_on`` is high when the controller leaves reset, a burst starts with ``t0 
 MISMATCH_MAP, GAP_COUNT and BURST_COUNT. Transmit goes on unchanged, and events while the core side
 is held in reset are not counted. ``presetn`` must stay low for at least two ``pclk`` cycles. We
 call ``P1``, ``P2``, ``P3`` and ``P4`` the first four ``pclk`` edges at which ``presetn`` is high.
-From the first ``pclk`` edge after ``presetn`` falls up to ``P3``, ``apb_pready`` and
+From the second ``pclk`` edge after ``presetn`` falls up to ``P3``, ``apb_pready`` and
 ``apb_pslverr`` are low. The APB logic samples its inputs from ``P3`` on. An event made before
 the second ``clk_core`` edge after ``P2`` is not counted, and one made from the third on is. For
 an event made on the second edge the outcome is free.
@@ -466,9 +469,10 @@ The following accesses end with ``apb_pslverr`` and have no effect.
 For ``rst_n`` the core side is in reset on every edge on which the gate controller is. It enters
 reset on the first edge at which either synchronized copy of ``rst_n`` is low, which is the edge
 on which the controller takes its reset, and it leaves reset two edges after the first edge at
-which both copies are high again, so after the controller whichever copy releases later. A
-request is never performed on an edge on which the controller is in reset. A read therefore
-never returns the controller's in-reset STATUS value (OFF with every gate enable set,
+which both copies are high again, so after the controller whichever copy releases later. Both
+copies change only on clock edges, so the controller and the core side see each change on the
+same edge. A request is never performed on an edge on which the controller is in reset. A read
+therefore never returns the controller's in-reset STATUS value (OFF with every gate enable set,
 ``32'h0000_3F00``) without ``apb_pslverr``. A request performed on the edge on which the
 controller takes its reset reads the values from before the reset.
 

@@ -424,7 +424,7 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least 8 ``clk_core`` cycles, the two-stage ``clk_dfe`` synchronizer
-plus two ``clk_dfe`` cycles. While ``rst_n`` or either synchronized copy is low, all six gate
-enables are held high, so every region is clocked through its synchronous reset, no DFE word is
+plus two ``clk_dfe`` cycles. While either synchronized copy is low, all six gate enables are
+held high, so every region is clocked through its synchronous reset, no DFE word is
 accepted and the lanes hold the idle code with ``dac_valid`` low. On the first edge after both
 synchronized copies are high the controller is in OFF and closes every gate.

@@ -72,7 +72,9 @@ Project checks
      - Failing case
    * - ``check-four-state``
      - Icarus run of the RTL from an all-X start: no control output unknown after reset, and on
-       the RTL no code either. ``check-four-state-netlist`` runs the synthesized netlist.
+       the RTL no code either. ``check-four-state-netlist`` runs the synthesized netlist. The DAC
+       outputs are judged from the second ``clk_core`` edge after ``rst_n`` falls, and on
+       release 1.2 from the third (``+dac_reset_edges=3``)
      - no reset; an output bank that never drives its read data
    * - ``check-slvt-share``
      - SLVT share of the standard cells in a database, against 28%
@@ -94,6 +96,14 @@ Project checks
      - Utilization, keep-out, pin edges, macro orientation, chains and routing layers of the
        placed database
      - ``dac_valid`` moved east of the keep-out
+   * - ``check-reset-skew``
+     - Icarus run of release 1.2's RTL (``eco/reset_entry.mk``) in which the testbench delays the
+       clear of the core side's ``rst_n`` copy by 0, 20 and 50 ps against the gate controller's
+       reset. ``rst_n`` falls from 100 ps before to 20 ps after the edge on which a STATUS
+       read's request arrives, in 10 ps steps, and 20 ps either side of the edge before it. Every
+       read must end with ``apb_pslverr`` or with the RUN value read before, and the sweep must
+       see both outcomes
+     - the same run on release 1.1's RTL, which must fail with reads of ``32'h0000_3F00``
 
 Known weaknesses
 ----------------
@@ -151,6 +161,17 @@ Other limits of the bench:
   reached. A withheld ``clk_dfe`` pulse lies outside the port's clock specification. It is
   used only while the whole ``clk_dfe`` domain is in reset, to stand for a ``rst_n`` wire or a
   first synchronizer stage that is late by one ``clk_dfe`` edge.
+* ``check-reset-skew`` delays only the clear of the core side's ``rst_n`` copy, which is the
+  path of the fault that release 1.2 mends, and not its data input or the ``pclk`` side's copy.
+  Its reads come before ``dac_valid`` rises, so the RUN value it compares is ``32'h0000_3F06``
+  throughout. On release 1.1 the points at which the late clear lands exactly on the edge fail
+  through the simulator's event order, while the points between fail through the fault itself.
+* From release 1.2 on, the bench expects ``dac_valid`` low and the idle code from the third
+  edge after ``rst_n`` falls instead of the second, and ``apb_pready`` and ``apb_pslverr`` low
+  from the second ``pclk`` edge after ``presetn`` falls instead of the first, since every
+  register enters reset one edge later. The DAC registers then take their reset on the second
+  edge whenever region O's gate is open, so outside power-on the bench allows one edge more
+  than the design needs. Release 1.1's bench, which does not, also passes on release 1.2's RTL.
 * The WAKE order of the gates is not visible at the ports.
 * ``scan_clk`` is never toggled by the bench, so scan shift is left to ``check-scan-flush``.
 * On a netlist started from all-X, Icarus keeps some codes unknown after the burst's state

@@ -51,12 +51,12 @@ entry-views-commit: entry-layout
 	$(ENTRY_MAKE) views-commit VIEWS_AFTER= VIEWS_COMMIT_DIR=views/release_1_2
 
 # The project's own checks on the ECO's layout and their failing cases, with the patched RTL
-# and testbench
+# and testbench. The DAC outputs are idle from the third edge after rst_n falls.
 ENTRY_CHECK_ARGS := CHECKS_DB=$(ENTRY_RESULTS)/6_final.odb CHECKS_NETLIST=$(ENTRY_CHECKS)/final/netlist.v \
     CHECKS_OUT=$(ENTRY_CHECKS) CHECKS_MODELS=build/checks/models/asap7_cells.v \
     CHECKS_TWO_STATE_MODELS=build/checks/models/asap7_cells_two_state.v SLVT_AFTER=
 ENTRY_CHECK_ENV := DESIGN_JSON=$(ENTRY_SOURCE)/design.json TB_DIR=$(ENTRY_SOURCE)/tb \
-    SCAN_REPORT=$(ENTRY_FLOW)/reports/scan_chains.rpt
+    SCAN_REPORT=$(ENTRY_FLOW)/reports/scan_chains.rpt FOUR_STATE_PLUSARGS=+dac_reset_edges=3
 
 $(ENTRY_CHECKS)/final/netlist.v: $(ENTRY_RESULTS)/6_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)

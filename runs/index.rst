@@ -240,6 +240,16 @@ record of each run that decided something follows the table.
      - 0
      - 112,100
      - 15,773
+   * - 24 release 1.2, functional ECO on run 23
+     - 2a82cef with ``eco/core_side_reset.patch`` and ``eco/reset_entry.patch``
+     - ECO layout, GDS, views and sign-off: SIGNOFF PASS, 30 passed
+     - +30.5 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 9 after the ECO's first routing iteration, 0 after the second
+     - 112,114
+     - 15,774
    * - 23 release 1.1, functional ECO on run 22
      - 2a82cef with ``eco/core_side_reset.patch``
      - ECO layout, GDS, views and sign-off: SIGNOFF PASS, 30 passed
@@ -282,3 +292,4 @@ Records
    release_run
    release_1_0
    release_1_1
+   release_1_2

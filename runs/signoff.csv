@@ -37,3 +37,22 @@ elmira_dsm-1_1,setup_slack_ns,0.030495
 elmira_dsm-1_1,synth_cells,112114
 elmira_dsm-1_1,timed_endpoints,64816
 elmira_dsm-1_1,wire_length_um,702682
+elmira_dsm-1_2,bench_full_load_end_ns,2518
+elmira_dsm-1_2,bench_full_load_start_ns,634.2
+elmira_dsm-1_2,bench_gated_end_ns,4026.1
+elmira_dsm-1_2,bench_gated_start_ns,3084.2
+elmira_dsm-1_2,bench_latency_cycles,246
+elmira_dsm-1_2,bench_throughput_samples_per_cycle,16
+elmira_dsm-1_2,cell_area_um2,15773.5
+elmira_dsm-1_2,core_area_um2,43898.6
+elmira_dsm-1_2,die_area_um2,45727.5
+elmira_dsm-1_2,excepted_endpoints,280
+elmira_dsm-1_2,exceptions,14
+elmira_dsm-1_2,hold_slack_ns,0.001041
+elmira_dsm-1_2,max_delays_ns,0.9
+elmira_dsm-1_2,period_ns,0.941176
+elmira_dsm-1_2,power_mw,136.801
+elmira_dsm-1_2,setup_slack_ns,0.030495
+elmira_dsm-1_2,synth_cells,112114
+elmira_dsm-1_2,timed_endpoints,64810
+elmira_dsm-1_2,wire_length_um,702683

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${CHECK_OUT:-build/checks/four_state}
 netlist=${NETLIST:-}
 models=${MODELS:-tests/models/asap7_cells.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v}
-plusargs=${PLUSARGS:-}
+plusargs="${PLUSARGS:-} ${FOUR_STATE_PLUSARGS:-}"
 limit=${CHECK_TIMEOUT:-3600}
 design_json=${DESIGN_JSON:-design.json}
 mkdir -p "$out"

@@ -121,6 +121,7 @@ module four_state_tb;
   initial begin
     bit skip_reset;
     bit skip_apb_reset;
+    int dac_reset_edges;
 
     skip_reset = $test$plusargs("skip_reset");
     skip_apb_reset = $test$plusargs("skip_apb_reset");
@@ -152,9 +153,13 @@ module four_state_tb;
       rst_n = 1'b0;
       presetn = 1'b0;
     end
+    // The DAC outputs are judged from the edge after rst_n falls that the specification gives
+    // (+dac_reset_edges, 2 unless set).
+    if (!$value$plusargs("dac_reset_edges=%d", dac_reset_edges))
+      dac_reset_edges = 2;
     fork
       begin
-        repeat (2) @(posedge clk_core);
+        repeat (dac_reset_edges) @(posedge clk_core);
         dac_armed = 1'b1;
       end
       begin
