@@ -16,7 +16,7 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 | release | commit | what | run | sign-off |
 |---|---|---|---|---|
-| 1.2 | 700b8f5 | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 24 (`runs/release_1_2.rst`) | not signed off: run 24 in the project folder gave SIGNOFF PASS (30 passed) and every own check passes, but no `make signoff` from a clean checkout has passed yet (Status) |
+| 1.2 | 33629c8 (candidate; layout and patch from 700b8f5) | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 24 (`runs/release_1_2.rst`) | not signed off: run 24 in the project folder gave SIGNOFF PASS (30 passed) and every own check passes, but no `make signoff` from a clean checkout has passed yet (Status) |
 | 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
 | 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
 
@@ -30,7 +30,7 @@ layout (`flow/eco_cones.py`, `flow/eco_cones.tcl`), routes the touched nets, fin
 (`eco/core_side_reset.mk`). `make signoff`, which is `make signoff-1.2`, does the same for 1.2
 on 1.1's layout with both patches (`eco/reset_entry.mk`, `views/release_1_2`). The ECO scripts
 and patches run at commit 686c657 (1.1) and 700b8f5 (1.2) and later, and release 1.1's edit
-list and databases came out byte-equal with the scripts of 1.2. The picture shows run 23's
+list and its netlist and placement database came out byte-equal with the scripts of 1.2. The picture shows run 23's
 finished layout by region (S0 red, S1 orange, S2 purple, I blue, D green, O cyan, control pink),
 with the SRAMs in grey and the PLL keep-out in black; release 1.2 moved no cell of it
 (`make picture PICTURE_DB=build/eco/core_side_reset/flow/results/6_final.odb`).
@@ -143,9 +143,8 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commit 686c657,
-with the function checks of both releases running beside the flow and a sign-off run on the
-same machine.
+From a clean checkout with an empty HOME (`.ci/run`) it took 14 minutes at commit 700b8f5,
+with a flow run (run 25) and the own checks of run 24 on the same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), the flow through global placement with the floorplan and scan check and
