@@ -240,6 +240,17 @@ record of each run that decided something follows the table.
      - 0
      - 112,100
      - 15,773
+   * - 25 release run of 1.2 (commit 700b8f5, clean clone)
+     - 2a82cef with both patches
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, started at 11:56; its
+       result stands in ``runs/release_1_2.rst``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - 24 release 1.2, functional ECO on run 23
      - 2a82cef with ``eco/core_side_reset.patch`` and ``eco/reset_entry.patch``
      - ECO layout, GDS, views and sign-off: SIGNOFF PASS, 30 passed
