@@ -37,8 +37,8 @@ Run on release 1.1's RTL it fails:
 
 The failing points are the falls between 10 ps and the skew before the edge. On release 1.2's
 RTL every sweep reads ``reads 16, refused 1, normal 15, failures 0`` and the run passes. The
-one refused read is the fall 20 ps before the edge before, because every register now enters
-reset one edge later. The bench expects the DAC outputs idle from the third edge after
+one refused read comes from the three points around the edge before (the log does not list
+outcomes by point), since every register now enters reset one edge later. The bench expects the DAC outputs idle from the third edge after
 ``rst_n`` falls and ``apb_pready`` low from the second ``pclk`` edge after ``presetn`` falls,
 one edge later than before. With those two changes all twelve runs pass on release 1.2's RTL,
 coverage passes, and mutants catch 29 of 30 and 17 of 20, the same four survivors as before
@@ -59,8 +59,8 @@ Two designs came before the one released, and each was stopped on what it showed
      - Stopped on
    * - Clocked copies of the synchronized resets (a third flop beside each second flop, fed
        from the first), read by the controller and the core side only, as new cones
-     - 64 new cells, 48 removed, 3,186 fill cells moved (legalization needed a 6 um room), 132
-       nets routed again
+     - 64 new cells, 48 removed, 3,186 fill and decap cells taken out and filled again
+       (legalization needed a 6 um room), 132 nets routed again
      - detailed routing stuck at 63 markers after ten iterations, and the marker round took up
        4,615 nets (7,118 markers). Stopped
    * - The same copies, with the controller's cells rewired onto them (``--rewire``)
