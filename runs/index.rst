@@ -242,15 +242,16 @@ record of each run that decided something follows the table.
      - 15,773
    * - 25 release run of 1.2 (commit 700b8f5, clean clone)
      - 2a82cef with both patches
-     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, started at 11:56; its
-       result stands in ``runs/release_1_2.rst``
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: SIGNOFF PASS, 29 passed
+       (lock not compared); databases of 1.0, 1.1 and 1.2 byte-equal to runs 22 to 24; the
+       four-state own check of the netlist failed (fixed at 33629c8)
+     - +30.5 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 0
+     - 112,114
+     - 15,774
    * - 24 release 1.2, functional ECO on run 23
      - 2a82cef with ``eco/core_side_reset.patch`` and ``eco/reset_entry.patch``
      - ECO layout, GDS, views and sign-off: SIGNOFF PASS, 30 passed

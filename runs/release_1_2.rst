@@ -151,6 +151,22 @@ Run 25: release run
 -------------------
 
 Run 25 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 700b8f5 with an empty
-build folder, started at 11:56 beside run 24's sign-off. At that commit the four-state run
-judged the DAC outputs from the second edge, so its netlist run cannot pass there, and release
-1.2 is not signed off until a clean run at a later commit passes.
+build folder, started at 11:56 beside run 24's sign-off. It built release 1.0, then release
+1.1's ECO and release 1.2's, and ran 1.2's sign-off at 15:01:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF PASS elmira_dsm-1_2: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Its finished databases of releases 1.0, 1.1 and 1.2 are byte-equal to the project folder's,
+its views to ``views/release_1_2``, and the 19 figures it recorded to run 24's rows. Its GDS
+differs from run 24's only in the date fields of the library and cell headers (127 records).
+The clone lay where the lock's folder is not found, so the lock was not compared.
+
+Its own checks passed except the four-state run of the netlist, which at that commit still
+judged the DAC outputs from the second edge and failed on the same sample as run 24 before the
+fix (``UNKNOWN at 5.652 ns: dac_valid x``). So run 25 is not a passing ``make signoff``, and
+release 1.2 is not signed off. A clean run at 33629c8 or later, in a clone beside the project
+folder so that the lock is compared, is still needed.

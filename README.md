@@ -16,7 +16,7 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 | release | commit | what | run | sign-off |
 |---|---|---|---|---|
-| 1.2 | 33629c8 (candidate; layout and patch from 700b8f5) | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 24 (`runs/release_1_2.rst`) | not signed off: run 24 in the project folder gave SIGNOFF PASS (30 passed) and every own check passes, but no `make signoff` from a clean checkout has passed yet (Status) |
+| 1.2 | 33629c8 (candidate; layout and patch from 700b8f5) | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 24 and 25 (`runs/release_1_2.rst`) | not signed off: SIGNOFF PASS in the project folder (run 24, 30 passed) and from a clean checkout (run 25, 29 passed, lock not compared), but run 25's four-state own check failed at its commit (Status) |
 | 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
 | 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
 
@@ -73,13 +73,15 @@ the planned size; nothing was added or cut to reach it. Synthesis that keeps eve
 
 Release 1.2 is not signed off yet. Its layout passes the whole sign-off in the project folder
 (run 24, SIGNOFF PASS, nothing in `signoff/pending`), but the requirements call a release
-signed off only when `make signoff` from a clean checkout passes, and that run (run 25)
-has not passed yet. Run 25, a fresh clone of 700b8f5 with an empty build folder, runs
-`make signoff SIGNOFF_FLAGS=--record`. At that commit the four-state run of the netlist judged
-the DAC outputs from the second edge after `rst_n` falls, which release 1.2 does not meet at
-power-on (the outputs are idle from the third, as the interface specification now says), so
-that run's own checks cannot all pass. The four-state run takes the edge as a setting from the
-commit that records run 24 on, and a clean run must be made there or later. Its RTL is 1.0's
+signed off only when `make signoff` from a clean checkout passes. Run 25, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 700b8f5 with an empty build folder, rebuilt all
+three releases byte-equal to the project folder's databases and gave SIGNOFF PASS (29 passed,
+lock not compared because the clone lay away from the lock's folder), but its own four-state
+run of the netlist failed: at that commit it judged the DAC outputs from the second edge after
+`rst_n` falls, which release 1.2 does not meet at power-on (the outputs are idle from the
+third, as the interface specification now says). The four-state run takes that edge as a
+setting from 33629c8 on, and with it the run passes on run 24's layout. A clean run at that
+commit or later, in a clone beside the project folder, is still needed. Release 1.2's RTL is 1.0's
 (frozen at 2a82cef, locked) with both patches, and its layout is 1.1's with three set pins
 moved to tie cells. Release 1.1 stays signed off on run 23.
 
