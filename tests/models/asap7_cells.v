@@ -75,25 +75,3 @@ module DFFASRHQNx1_ASAP7_75t_L (
   assign QN = state_n;
 
 endmodule
-
-module DFFHQNx1_ASAP7_75t_L (
-  input  CLK,
-  input  D,
-  output QN
-);
-
-  reg state_n;
-  reg clock_previous;
-
-  always @(CLK) begin
-    if (clock_previous === 1'b0 && CLK === 1'b1) begin
-      state_n <= ~D;
-    end else if ((clock_previous === 1'b0 && CLK !== 1'b0) || (clock_previous !== 1'b1 && CLK === 1'b1)) begin
-      state_n <= (state_n === ~D) ? state_n : 1'bx;
-    end
-    clock_previous = CLK;
-  end
-
-  assign QN = state_n;
-
-endmodule
