@@ -544,24 +544,23 @@ def compare_module(released, patched, module_name, simulators, synchronizers, re
                 raise SystemExit(f"{module_name}: output {name} changes (not supported)")
 
     # Registers whose next state changed
-    changed = []
+    changed_keys = []
     for key, cell in sorted(new_registers.items()):
         if key not in old_registers:
             continue
         master, connections = new_module.cells[cell]
-        old_master, old_connections = old_module.cells[old_registers[key]]
-        data_pins = sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK")
-        if any(old.of(old_connections[pin][0]) != new.of(connections[pin][0]) for pin in data_pins):
-            changed.append(key)
+        old_connections = old_module.cells[old_registers[key]][1]
+        if any(old.of(old_connections[pin][0]) != new.of(connections[pin][0]) for pin in data_pins(master, connections)):
+            changed_keys.append(key)
 
-    if rewire and changed:
+    if rewire and changed_keys:
         edits = rewire_edits(released, patched, module_name, simulators, old_registers, new_registers,
-                             renamed, changed)
+                             renamed, changed_keys)
         if edits is not None:
             edits = [("rename", old_cell, cell) for old_cell, cell in sorted(renamed.items())] + edits
             edits += new_register_edits(released, patched, module_name, old_registers, new_registers,
                                         synchronizers, old_nets, new)
-            return released.paths[module_name], edits, len(changed) + len(
+            return released.paths[module_name], edits, len(changed_keys) + len(
                 [edit for edit in edits if edit[0] == "register"])
 
     added = {}
@@ -593,13 +592,10 @@ def compare_module(released, patched, module_name, simulators, synchronizers, re
     changed_registers = 0
     for key, cell in sorted(new_registers.items()):
         master, connections = new_module.cells[cell]
-        data_pins = sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK")
+        pins = data_pins(master, connections)
         if key not in old_registers:
-            clock = reference_clock(patched, released, module_name, connections["CLK"], cell)
-            name = patched.database_name(module_name, cell)
-            chain = "none" if any(name.startswith(prefix) for prefix in synchronizers) else None
-            edits.append(("register", cell, master, clock, chain))
-            for pin in data_pins:
+            edits.append(register_edit(released, patched, module_name, cell, synchronizers))
+            for pin in pins:
                 edits.append(("register_input", cell, pin, reference(connections[pin][0])))
             changed_registers += 1
             continue
@@ -607,7 +603,7 @@ def compare_module(released, patched, module_name, simulators, synchronizers, re
         old_master, old_connections = old_module.cells[old_cell]
         if old_master != master:
             raise SystemExit(f"{module_name}: register {cell} changed from {old_master} to {master}")
-        changed = [pin for pin in data_pins if old.of(old_connections[pin][0]) != new.of(connections[pin][0])]
+        changed = [pin for pin in pins if old.of(old_connections[pin][0]) != new.of(connections[pin][0])]
         if not changed:
             continue
         changed_registers += 1
@@ -653,8 +649,7 @@ def rewire_edits(released, patched, module_name, simulators, old_registers, new_
 
     def data_bits(module, cell):
         master, connections = module.cells[cell]
-        return [connections[pin][0] for pin in sorted(connections)
-                if not is_output_pin(master, pin) and pin != "CLK"]
+        return [connections[pin][0] for pin in data_pins(master, connections)]
 
     old_support = cone_support(old, old_module, [bit for key in changed for bit in data_bits(old_module, old_registers[key])])
     new_support = cone_support(new, new_module, [bit for key in changed for bit in data_bits(new_module, new_registers[key])])
@@ -672,10 +667,8 @@ def rewire_edits(released, patched, module_name, simulators, old_registers, new_
         for cell, (master, connections) in sorted(old_module.cells.items()):
             if master in released.modules:
                 continue
-            for pin, bits in sorted(connections.items()):
-                if is_output_pin(master, pin) or pin == "CLK":
-                    continue
-                value = old.of(bits[0])
+            for pin in data_pins(master, connections):
+                value = old.of(connections[pin][0])
                 if value in moves:
                     target = patched.resolve(module_name, new_support[moves[value]])
                     edits.append(("input", renamed.get(cell, cell), pin, target))
@@ -688,10 +681,8 @@ def moved_matches(moved, new, old_module, new_module, old_registers, new_registe
     for key, old_cell in old_registers.items():
         old_master, old_connections = old_module.cells[old_cell]
         master, connections = new_module.cells[new_registers[key]]
-        for pin, bits in old_connections.items():
-            if is_output_pin(old_master, pin) or pin == "CLK":
-                continue
-            if pin not in connections or moved.pin(bits[0]) != new.of(connections[pin][0]):
+        for pin in data_pins(old_master, old_connections):
+            if pin not in connections or moved.pin(old_connections[pin][0]) != new.of(connections[pin][0]):
                 return False
     for cell, (master, connections) in old_module.cells.items():
         if master not in released.modules:
@@ -721,16 +712,28 @@ def new_register_edits(released, patched, module_name, old_registers, new_regist
         if key in old_registers:
             continue
         master, connections = new_module.cells[cell]
-        clock = reference_clock(patched, released, module_name, connections["CLK"], cell)
-        name = patched.database_name(module_name, cell)
-        chain = "none" if any(name.startswith(prefix) for prefix in synchronizers) else None
-        edits.append(("register", cell, master, clock, chain))
-        for pin in sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK"):
+        edits.append(register_edit(released, patched, module_name, cell, synchronizers))
+        for pin in data_pins(master, connections):
             value = new.of(connections[pin][0])
             if value not in old_nets:
                 raise SystemExit(f"{module_name}: new register {cell} takes {pin} from a new cone (not supported with --rewire)")
             edits.append(("register_input", cell, pin, old_nets[value]))
     return edits
+
+
+def data_pins(master, connections):
+    """A cell's input pins other than its clock, in order."""
+    return sorted(pin for pin in connections if not is_output_pin(master, pin) and pin != "CLK")
+
+
+def register_edit(released, patched, module_name, cell, synchronizers):
+    """The edit that adds a register: its cell, the released flop whose clock it joins, and
+    whether it stays out of the chains (under a synchronizer prefix)."""
+    master, connections = patched.modules[module_name].cells[cell]
+    clock = reference_clock(patched, released, module_name, connections["CLK"], cell)
+    name = patched.database_name(module_name, cell)
+    chain = "none" if any(name.startswith(prefix) for prefix in synchronizers) else None
+    return ("register", cell, master, clock, chain)
 
 
 def register_name(cell):
