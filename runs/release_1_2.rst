@@ -131,7 +131,7 @@ Sign-off in the project folder at 700b8f5 (``signoff run signoff/elmira_dsm_1_2.
      - 15,702 of 15,702
 
 The crossings check first failed on the second try's layout, and then on this one, because the
-reset pins' entries in the shared configuration named the second flops, which the pins no
+reset pins' entries in the common configuration file named the second flops, which the pins no
 longer reach. Those two entries moved into each release's configuration, and crossings passed
 9 of 9 on releases 1.0, 1.1 and 1.2.
 
@@ -157,13 +157,13 @@ build folder, started at 11:56 beside run 24's sign-off. It built release 1.0, t
 .. code-block:: text
 
    PASS  rebuilt      5 of 5 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS elmira_dsm-1_2: 29 passed; not applicable: lock, antenna, levels, faults, record
 
 Its finished databases of releases 1.0, 1.1 and 1.2 are byte-equal to the project folder's,
 its views to ``views/release_1_2``, and the 19 figures it recorded to run 24's rows. Its GDS
 differs from run 24's only in the date fields of the library and cell headers (127 records).
-The clone lay where the lock's folder is not found, so the lock was not compared.
+The lock check reported N/A, since the clone lay where the locked copies are not found, so
+the lock was not compared.
 
 Its own checks passed except the four-state run of the netlist, which at that commit still
 judged the DAC outputs from the second edge and failed on the same sample as run 24 before the
