@@ -602,7 +602,7 @@ For the integrator:
 Open items
 ----------
 
-Sign-off has nothing open on release 1.2's layout (run 24). An integrator should still know
+Release 1.2 is signed off, and sign-off has nothing open on its layout (run 26). An integrator should still know
 these limits:
 
 * Hold at FF is met by only +1.0 ps in both modes, on a path inside the block

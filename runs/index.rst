@@ -240,6 +240,17 @@ record of each run that decided something follows the table.
      - 0
      - 112,100
      - 15,773
+   * - 26 release run of 1.2 (commit 4eee27e, clean clone)
+     - 2a82cef with both patches
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: SIGNOFF PASS, 30 passed
+       (lock compared); every own check passed and every failing case failed
+     - +30.5 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 0
+     - 112,114
+     - 15,774
    * - 25 release run of 1.2 (commit 700b8f5, clean clone)
      - 2a82cef with both patches
      - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: SIGNOFF PASS, 29 passed

@@ -1,5 +1,5 @@
-Release 1.2: functional ECO on release 1.1 (runs 24 and 25)
-===========================================================
+Release 1.2: functional ECO on release 1.1 (runs 24 to 26)
+==========================================================
 
 In release 1.1 the second flop of each reset synchronizer had an asynchronous set, so each
 synchronized reset fell as soon as the pin did, and every register took it as a synchronous
@@ -171,3 +171,51 @@ fix (``UNKNOWN at 5.652 ns: dac_valid x``). Every failing case failed as it must
 with status 2 after 229 minutes. So run 25 is not a passing ``make signoff``, and
 release 1.2 is not signed off. A clean run at 33629c8 or later, in a clone beside the project
 folder so that the lock is compared, is still needed.
+
+Run 26: release run
+-------------------
+
+Run 26 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 4eee27e with an empty
+build folder, placed where the sign-off command finds the locked copies. It started at 17:33
+and ended at 21:08 (215 minutes) with status 0. It built release 1.0, then release 1.1's ECO
+and release 1.2's, ran 1.2's sign-off, and then the own checks and their failing cases on the
+ECO's layout:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       8 of 8 items passed, 236 s
+   PASS  slack        42 of 42 items passed, 438 s
+   PASS  drc          3 of 3 items passed, 1640 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS elmira_dsm-1_2: 30 passed; not applicable: antenna, levels, faults, record
+   PASS trunk: insertion and skew within the targets at SS and FF
+   PASS slvt_share: 1.04% SLVT, limit 28.00%
+   PASS gated_power: 1.70% of full load, limit 15%
+   PASS scan_flush
+   PASS four_state
+   PASS four_state
+   PASS reset_skew
+
+The lock check compared the 24 locked files (``0 of 24 locked files are missing or changed``).
+The two four-state lines are the RTL and the netlist; the netlist run read no unknown control
+sample and 108 unknown data samples. The 19 figures that the run recorded left
+``runs/signoff.csv`` byte-equal to run 24's rows, and the committed views of release 1.2 and its
+trunk reports equal the ones the run built. Setup +30.5 ps, hold +1.04 ps at FF in both modes,
+clock slew 47.5 ps, IR drop 2.86% and 2.17%, power 136.8 mW and the ``frozen`` counts (0 cells
+added, removed or moved, 5 nets with other wires) are run 24's. Every failing case failed:
+
+.. code-block:: text
+
+   MISS clk_core skew 207.8 ps at SS (limit 80)
+   FAIL slvt_share: 40.55% SLVT is above 28.00%
+   FAIL gated_power: gated power is 100.00% of full load, above 15%
+   FAIL scan_flush: a chain does not shift its pattern through
+   FAIL four_state: a control output is unknown after reset, or the run is incomplete
+   FAIL four_state: a control output is unknown after reset, or the run is incomplete
+   RESET_SKEW SUMMARY skew 20 ps: reads 16, refused 11, normal 3, failures 2
+   RESET_SKEW SUMMARY skew 50 ps: reads 16, refused 8, normal 3, failures 5
+   FAIL reset_skew: a read ended wrongly, or the run is incomplete
+
+Run 26 is the release run of 1.2: release 1.2 is signed off at 4eee27e.

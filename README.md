@@ -16,7 +16,7 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 | release | commit | what | run | sign-off |
 |---|---|---|---|---|
-| 1.2 | 33629c8 (candidate; layout and patch from 700b8f5) | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 24 and 25 (`runs/release_1_2.rst`) | not signed off: SIGNOFF PASS in the project folder (run 24, 30 passed) and from a clean checkout (run 25, 29 passed, lock not compared), but run 25's four-state own check failed at its commit (Status) |
+| 1.2 | 4eee27e | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 26 (`runs/release_1_2.rst`) | SIGNOFF PASS, 30 passed (`signoff/elmira_dsm_1_2.toml`) |
 | 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
 | 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
 
@@ -37,32 +37,31 @@ with the SRAMs in grey and the PLL keep-out in black; release 1.2 moved no cell 
 
 ## Targets and results
 
-Release 1.2, run 24, in the project folder at 700b8f5: `signoff run signoff/elmira_dsm_1_2.toml
--j 6 --record` gave SIGNOFF PASS with 30 checks passing (record not applicable, as the run
-wrote the rows). The own checks passed on the same layout (`make entry-checks`), with the
-four-state run judging the DAC outputs from the third edge after `rst_n` falls, and each
-failing case failed (`make entry-checks-bad`). Releases 1.0 and 1.1's figures
-(runs 20, 21 and 23) stand in `runs/release_1_0.rst` and `runs/release_1_1.rst`; 1.2's differ
-from 1.1's only where the table says so.
+Release 1.2, run 26: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 4eee27e
+with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS with 30 checks
+passing on `signoff/elmira_dsm_1_2.toml` (record not applicable, as the run wrote the rows).
+The project's own checks passed on the same layout and each failing case failed. Releases 1.0
+and 1.1's figures (runs 20, 21 and 23) stand in `runs/release_1_0.rst` and
+`runs/release_1_1.rst`; 1.2's differ from 1.1's only where the table says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 24 |
-| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 24 |
-| setup with OCV, every mode and corner | no negative slack | +30.5 ps (`func`, SS) | sign-off `slack`, run 24 |
-| hold with OCV, every mode and corner | no negative slack | +1.0 ps at FF in `func` and `shift` (`gen_slice[19].u_slice/word_b[49]` SI) | sign-off `slack`, run 24 |
-| slew and capacitance | Liberty's and the SDC's limits | met, slew 0.286 ns at most at SS against 0.32 ns | sign-off `electrical`, run 24 |
-| clock slew | 60 ps at TT | 47.5 ps at most, 0 of 15,700 clock pins over | sign-off `clocks`, run 24 |
-| port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 16.1 ps against 47.1 ps at SS) | sign-off `clocks`, run 24 |
-| SLVT share | at most 28% of cells | 1.04% (1,257 cells) | `make entry-checks`, run 24 |
-| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 328.9 ps (SS) and 234.7 ps (FF); `clk_dfe` 304.1 ps (SS) and 209.6 ps (FF) | `views/release_1_2/trunk_SS.rpt` and `trunk_FF.rpt`, run 24 |
+| throughput | 16 samples per cycle | 16.0 | sign-off `bench`, run 26 |
+| input-to-DAC latency | at most 740 cycles | 246 cycles in every run | sign-off `bench`, run 26 |
+| setup with OCV, every mode and corner | no negative slack | +30.5 ps (`func`, SS) | sign-off `slack`, run 26 |
+| hold with OCV, every mode and corner | no negative slack | +1.0 ps at FF in `func` and `shift` (`gen_slice[19].u_slice/word_b[49]` SI) | sign-off `slack`, run 26 |
+| slew and capacitance | Liberty's and the SDC's limits | met, slew 0.286 ns at most at SS against 0.32 ns | sign-off `electrical`, run 26 |
+| clock slew | 60 ps at TT | 47.5 ps at most, 0 of 15,700 clock pins over | sign-off `clocks`, run 26 |
+| port registers' clock arrival | within 5% of the period of the mean | passes in both domains (`clk_core` 16.1 ps against 47.1 ps at SS) | sign-off `clocks`, run 26 |
+| SLVT share | at most 28% of cells | 1.04% (1,257 cells) | `make entry-checks`, run 26 |
+| insertion delay, `clk_core` and `clk_dfe` | at most 350 ps | `clk_core` 328.9 ps (SS) and 234.7 ps (FF); `clk_dfe` 304.1 ps (SS) and 209.6 ps (FF) | `views/release_1_2/trunk_SS.rpt` and `trunk_FF.rpt`, run 26 |
 | skew within each domain | at most 80 ps | `clk_core` 46.2 ps (SS) and 39.2 ps (FF); `clk_dfe` 7.7 ps (SS) and 8.5 ps (FF) | as above |
-| gated standard-cell power | at most 15% of full load | 1.70% (1.36 of 80.0 mW), of which 0.60 mW in the clock cells outside the regional trees | `make entry-checks`, run 24 |
-| static IR drop | at most 3% per rail | 2.86% on VDD (20.0 mV) and 2.17% on VSS (15.2 mV) | sign-off `ir`, run 24 |
-| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | sign-off `drc`, `lvs`, `routing`, run 24 |
-| no APB transfer while the logic behind it is in reset | as the interface specification's Transfers section | `check-reset-skew` passes on 1.2 with the core side's reset clear 0, 20 and 50 ps late, and fails on 1.1 with 7 reads of `32'h0000_3F00`; `reset_core` passes with the `rst_n` sweeps | `make entry-checks` and `check-reset-skew-bad`, sign-off `bench` and `gatesim`, run 24 |
-| unchanged outside the ECO | 1.1's layout | `frozen` passes: 0 cells added, removed or moved, 3 registers with a new set input (the synchronizers' second flops), 5 nets with other wires | sign-off `frozen`, run 24 |
-| size | planned 50,000 placed instances | 112,114 synthesized cells; 15,773.5 um2 of standard cells after routing | run 24 |
+| gated standard-cell power | at most 15% of full load | 1.70% (1.36 of 80.0 mW), of which 0.60 mW in the clock cells outside the regional trees | `make entry-checks`, run 26 |
+| static IR drop | at most 3% per rail | 2.86% on VDD (20.0 mV) and 2.17% on VSS (15.2 mV) | sign-off `ir`, run 26 |
+| layout rules and connectivity | no violation | drc 3 of 3 and lvs 7 of 7 passed on the GDS; sign-off `routing` finds no marker | sign-off `drc`, `lvs`, `routing`, run 26 |
+| no APB transfer while the logic behind it is in reset | as the interface specification's Transfers section | `check-reset-skew` passes on 1.2 with the core side's reset clear 0, 20 and 50 ps late, and fails on 1.1 with 7 reads of `32'h0000_3F00`; `reset_core` passes with the `rst_n` sweeps | `make entry-checks` and `check-reset-skew-bad`, sign-off `bench` and `gatesim`, run 26 |
+| unchanged outside the ECO | 1.1's layout | `frozen` passes: 0 cells added, removed or moved, 3 registers with a new set input (the synchronizers' second flops), 5 nets with other wires | sign-off `frozen`, run 26 |
+| size | planned 50,000 placed instances | 112,114 synthesized cells; 15,773.5 um2 of standard cells after routing | run 26 |
 
 The planned size was an estimate. At 20 slices, the smallest count that keeps up with the DAC,
 the design synthesizes to about 110,000 cells (`runs/synthesis_mapping.rst`), and that is now
@@ -71,19 +70,9 @@ the planned size; nothing was added or cut to reach it. Synthesis that keeps eve
 
 ## Status
 
-Release 1.2 is not signed off yet. Its layout passes the whole sign-off in the project folder
-(run 24, SIGNOFF PASS, nothing in `signoff/pending`), but the requirements call a release
-signed off only when `make signoff` from a clean checkout passes. Run 25, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of 700b8f5 with an empty build folder, rebuilt all
-three releases byte-equal to the project folder's databases and gave SIGNOFF PASS (29 passed,
-lock not compared because the clone lay away from the lock's folder), but its own four-state
-run of the netlist failed: at that commit it judged the DAC outputs from the second edge after
-`rst_n` falls, which release 1.2 does not meet at power-on (the outputs are idle from the
-third, as the interface specification now says). The four-state run takes that edge as a
-setting from 33629c8 on, and with it the run passes on run 24's layout. A clean run at that
-commit or later, in a clone beside the project folder, is still needed. Release 1.2's RTL is 1.0's
-(frozen at 2a82cef, locked) with both patches, and its layout is 1.1's with three set pins
-moved to tie cells. Release 1.1 stays signed off on run 23.
+Release 1.2 is signed off: one `make signoff` from a clean checkout of 4eee27e gave SIGNOFF
+PASS and every own check passed (run 26). Its RTL is 1.0's (locked) with both patches, and its
+layout is 1.1's with three set pins moved to tie cells.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/schedule.rst`), the
 reference model (`model/`), the full RTL at 20 slices, the top-level testbench (twelve runs,
@@ -98,9 +87,9 @@ case fails.
 Still open, or weak:
 
 - Release 1.2's synchronized resets assert one edge later than 1.1's, so every register enters
-  reset one edge later. The DAC outputs are idle from the third edge after `rst_n` falls and
-  the APB outputs low from the second `pclk` edge after `presetn` falls, one edge later than
-  before (interface specification, Resets).
+  reset one edge later: the DAC outputs are idle from the third edge after `rst_n` falls and
+  the APB outputs low from the second `pclk` edge after `presetn` falls (interface
+  specification, Resets).
 - The bench's check of the DAC outputs after `rst_n` allows one edge more than release 1.2
   needs outside power-on (`doc/verification.rst`).
 - The reset skew run delays only the clear of the core side's `rst_n` copy and runs on the RTL.
@@ -123,8 +112,8 @@ Still open, or weak:
 - Static IR drop on VDD is 2.86% against the 3% limit, which leaves little of the limit for
   the chip's own bumps and package (`doc/integration.rst`, Power).
 - A second ECO round that routes only the nets it changes (`make flow-eco-final`) did not
-  converge in run 18 (102 markers, most on clock nets, cause not traced), and finish does not
-  read it.
+  converge when last run, in run 18 with the flow of 406a70f (102 markers, most on clock nets,
+  cause not traced). It stays in the tree outside the layout's path: finish does not read it.
 - Four mutants survive the bench; each was tried with a directed case and is listed with its
   reason in `doc/verification.rst`.
 - The requirement exempts only the gate controller and the APB registers from the regional
@@ -145,8 +134,8 @@ The test command, which CI runs, is
 
     make -j 4 test
 
-From a clean checkout with an empty HOME (`.ci/run`) it took 14 minutes at commit 700b8f5,
-with a flow run (run 25) and the own checks of run 24 on the same machine.
+From a clean checkout with an empty HOME (`.ci/run`) it took 13 minutes at commit 4eee27e,
+beside run 26 on the same machine.
 
 It runs the reference model's checks, the function part of sign-off (lock, design, bench,
 coverage, mutants), the flow through global placement with the floorplan and scan check and
