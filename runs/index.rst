@@ -240,6 +240,17 @@ record of each run that decided something follows the table.
      - 0
      - 112,100
      - 15,773
+   * - 27 release bars of 1.2 (commit 4eee27e, run 26's clone)
+     - 2a82cef with both patches
+     - ``make signoff SIGNOFF_FLAGS=--release``, no stage rebuilt: SIGNOFF PASS with the release
+       bars, 31 passed (record 21 of 21); every own check passed and every failing case failed
+     - +30.5 (sign-off)
+     - 0.0
+     - +1.0 at FF (sign-off), both modes
+     - 0
+     - 0
+     - 112,114
+     - 15,774
    * - 26 release run of 1.2 (commit 4eee27e, clean clone)
      - 2a82cef with both patches
      - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: SIGNOFF PASS, 30 passed

@@ -1,4 +1,4 @@
-Release 1.2: functional ECO on release 1.1 (runs 24 to 26)
+Release 1.2: functional ECO on release 1.1 (runs 24 to 27)
 ==========================================================
 
 In release 1.1 the second flop of each reset synchronizer had an asynchronous set, so each
@@ -219,3 +219,18 @@ added, removed or moved, 5 nets with other wires) are run 24's. Every failing ca
    FAIL reset_skew: a read ended wrongly, or the run is incomplete
 
 Run 26 is the release run of 1.2: release 1.2 is signed off at 4eee27e.
+
+Run 27: the release bars
+------------------------
+
+Run 27 is ``make signoff SIGNOFF_FLAGS=--release`` in the same clone and build folder as run 26,
+from 21:09 to 22:22 (73 minutes, status 0). Make found every stage up to date and rebuilt
+nothing; sign-off ran with the release bars, under which nothing may be open and the recorded
+figures are compared, and the own checks ran again:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS elmira_dsm-1_2: 31 passed; not applicable: antenna, levels, faults
+
+The own checks passed and their failing cases failed with the same lines as in run 26.

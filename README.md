@@ -16,7 +16,7 @@ flat timing across a hierarchy does not apply to it: sign-off times the whole bl
 
 | release | commit | what | run | sign-off |
 |---|---|---|---|---|
-| 1.2 | 4eee27e | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 26 (`runs/release_1_2.rst`) | SIGNOFF PASS, 30 passed (`signoff/elmira_dsm_1_2.toml`) |
+| 1.2 | 4eee27e | 1.1 with a functional ECO: every synchronized reset asserts on a clock edge, so every register of a domain enters reset on the same edge (`eco/reset_entry.patch`) | 26 and 27 (`runs/release_1_2.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_2.toml`) |
 | 1.1 | 686c657 | 1.0 with a functional ECO: the APB registers' `clk_core` side is in reset on every edge on which the gate controller is (`eco/core_side_reset.patch`) | 23 (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars, 31 passed (`signoff/elmira_dsm_1_1.toml`) |
 | 1.0 | 401957e | first release | 20 and 21 (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 passed (`signoff/elmira_dsm.toml`) |
 
@@ -40,7 +40,9 @@ with the SRAMs in grey and the PLL keep-out in black; release 1.2 moved no cell 
 Release 1.2, run 26: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 4eee27e
 with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS with 30 checks
 passing on `signoff/elmira_dsm_1_2.toml` (record not applicable, as the run wrote the rows).
-The project's own checks passed on the same layout and each failing case failed. Releases 1.0
+The project's own checks passed on the same layout and each failing case failed. Run 27,
+`make signoff SIGNOFF_FLAGS=--release` in the same clone, rebuilt nothing and gave SIGNOFF PASS
+with the release bars (31 passed, the recorded figures compared). Releases 1.0
 and 1.1's figures (runs 20, 21 and 23) stand in `runs/release_1_0.rst` and
 `runs/release_1_1.rst`; 1.2's differ from 1.1's only where the table says so.
 
@@ -71,8 +73,9 @@ the planned size; nothing was added or cut to reach it. Synthesis that keeps eve
 ## Status
 
 Release 1.2 is signed off: one `make signoff` from a clean checkout of 4eee27e gave SIGNOFF
-PASS and every own check passed (run 26). Its RTL is 1.0's (locked) with both patches, and its
-layout is 1.1's with three set pins moved to tie cells.
+PASS and every own check passed (run 26), and the release bars pass on it (run 27). Its RTL is
+1.0's (locked) with both patches, and its layout is 1.1's with three set pins moved to tie
+cells.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/schedule.rst`), the
 reference model (`model/`), the full RTL at 20 slices, the top-level testbench (twelve runs,
