@@ -602,8 +602,8 @@ For the integrator:
 Open items
 ----------
 
-Release 1.2 is signed off, and sign-off has nothing open on its layout (run 26). An integrator should still know
-these limits:
+Release 1.2 is signed off, and sign-off has nothing open on its layout (run 26). An
+integrator should still know these limits:
 
 * Hold at FF is met by only +1.0 ps in both modes, on a path inside the block
   (``gen_slice[0].u_slice/word_a[61]`` to ``gen_slice[19].u_slice/word_b[49]`` SI, runs 20, 23 and 24). The Liberty views

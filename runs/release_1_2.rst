@@ -169,8 +169,8 @@ Its own checks passed except the four-state run of the netlist, which at that co
 judged the DAC outputs from the second edge and failed on the same sample as run 24 before the
 fix (``UNKNOWN at 5.652 ns: dac_valid x``). Every failing case failed as it must. ``make`` ended
 with status 2 after 229 minutes. So run 25 is not a passing ``make signoff``, and
-release 1.2 is not signed off. A clean run at 33629c8 or later, in a clone beside the project
-folder so that the lock is compared, is still needed.
+release 1.2 was not signed off on it. It needed a clean run at 33629c8 or later, in a clone
+where the lock is compared: that is run 26.
 
 Run 26: release run
 -------------------
